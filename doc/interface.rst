@@ -1,0 +1,452 @@
+Interface
+=========
+
+This document specifies what Nouadhibou-ECD shows at its pins and in its registers, and the arithmetic
+of every datapath stage exactly enough to build a bit-true model from it. Numbers are for the planned
+``NUM_TONES`` = 4. Where another value is allowed (2 or 3), tables indexed by tone shrink and the
+addresses of missing tones read zero.
+
+Chip ports
+----------
+
+Every signal port has its own pad. Inputs are CMOS inputs without pull resistors, outputs are 16 mA drivers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Side
+     - Function
+   * - ``adc_d[13:0]``
+     - in
+     - west
+     - ADC word, two's complement, sampled on the rising edge of ``adc_dclk``
+   * - ``adc_frame``
+     - in
+     - west
+     - high with the coil 0 word of a pair, low with the coil 1 word
+   * - ``adc_dclk``
+     - in
+     - west
+     - ADC data clock, 39.2 MHz, asynchronous to ``clk``
+   * - ``dac_d[13:0]``
+     - out
+     - north
+     - excitation word, two's complement, changes just after the rising edge of ``smp_clk``
+   * - ``smp_clk``
+     - out
+     - north
+     - sample clock, ``clk`` divided by 6 (19.58 MHz), forwarded to the ADC and the DAC
+   * - ``out_d[3:0]``
+     - out
+     - east
+     - output record, one nibble per ``out_clk`` period, changes just after the rising edge
+   * - ``out_clk``
+     - out
+     - east
+     - output clock, ``clk`` divided by 4 (29.375 MHz)
+   * - ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``
+     - in
+     - east
+     - SPI slave, mode 0, up to 12.5 MHz
+   * - ``spi_miso``
+     - out
+     - east
+     - SPI data out, changes just after the rising edge of ``spi_sclk``
+   * - ``irq``
+     - out
+     - east
+     - interrupt, active high, level
+   * - ``clk``
+     - in
+     - south
+     - core clock, 117.5 MHz
+   * - ``rst_n``
+     - in
+     - south
+     - chip reset, active low, asynchronous
+   * - ``enc_a``, ``enc_b``, ``enc_z``
+     - in
+     - south
+     - quadrature encoder, 1,024 lines, and its index, asynchronous
+   * - ``test_mode``, ``scan_en``
+     - in
+     - south
+     - test controls, held low in functional use
+   * - ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - south
+     - scan chains; ``scan_out`` is low in functional use
+
+Clocks
+------
+
+The core runs on ``clk``. A free-running slot counter counts ``clk`` cycles 0 to 5, and its cycle 0 is
+the first cycle of a sample slot. ``smp_clk`` is high during slot cycles 0 to 2 and low during 3 to 5,
+so it rises once per slot. An output counter counts 0 to 3, and ``out_clk`` is high during its cycles 0
+and 1. Both counters are cleared only by the chip reset, so the forwarded clocks keep running through
+every other reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Source
+     - Clears
+     - Leaves running
+   * - chip
+     - ``rst_n`` low
+     - everything, registers to their reset values
+     - nothing; ``smp_clk`` and ``out_clk`` stop low and restart after the release
+   * - datapath
+     - ``CONTROL.DP_RESET`` = 1, or the chip reset
+     - NCO phases, mixers, CIC filters and rotation of the frontend, resampler, notch, framer and its
+       queue, revolution counter
+     - register bank of the frontend and the chip, angle tracker, ADC capture, forwarded clocks
+   * - ADC capture
+     - ``CONTROL.ADC_RESET`` = 1, or the chip reset
+     - both sides of the ADC FIFO, the pair assembly, ``ARRIVAL_CYCLE``
+     - everything else
+   * - SPI frame
+     - ``spi_cs_n`` high
+     - SPI bit counter and frame state (asynchronously)
+     - everything else
+
+While a reset is held, the logic behind it accepts nothing:
+
+* In datapath reset ``dac_d`` is 0, ``out_d`` is 0, every arriving sample is discarded, and bin events
+  are ignored. The first ``sample_slot`` after ``DP_RESET`` returns to 0 is slot 0: every NCO starts at
+  phase 0 and the CIC decimation counter at 0. The release also starts a background clear.
+* In ADC capture reset no pair enters the FIFO and every slot presents ``sample_valid`` = 0. Empty
+  slots are not flagged until a pair has been read after the release. The first word with
+  ``adc_frame`` high that is sampled after the reset has been released in the ADC clock domain starts
+  the first pair.
+* After the chip reset the register file ignores an SPI frame whose ``spi_cs_n`` fell before the core
+  reset was released. The first frame that starts afterwards is served in full.
+
+Register access by SPI
+----------------------
+
+The host is an SPI master in mode 0 (clock idle low). The chip samples ``spi_mosi`` on the rising edge
+of ``spi_sclk`` and launches ``spi_miso`` on the rising edge too, so the host samples each MISO bit on
+the rising edge after the one that launched it. Bits are sent most significant first. Bit numbers below
+count rising edges from 0 after ``spi_cs_n`` falls.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Write frame
+     - Read frame
+   * - 0
+     - ``0`` on MOSI (write)
+     - ``1`` on MOSI (read)
+   * - 1 to 7
+     - register address [6:0]
+     - register address [6:0]
+   * - 8 to 15
+     - write data [31:24]
+     - turnaround byte: MOSI ignored, MISO low
+   * - 16 to 39
+     - write data [23:0]
+     - read data [31:8] on MISO
+   * - 40 to 47
+     - ignored
+     - read data [7:0] on MISO
+
+A write takes effect once bit 39 has been sampled, and only then. A frame that ends earlier writes
+nothing. Extra bits are ignored, one register is accessed per frame, and MISO is low outside the read
+data. The value returned by a read is sampled in the core between bits 8 and 15; the first read-data
+bit (bit 31) is launched on the rising edge of bit 15 and sampled by the host on the rising edge of bit
+16. A read has no side effect.
+
+Addresses 0x00 to 0x3F are the chip's registers and 0x40 to 0x7F are the frontend's, at frontend
+address ``cfg_addr`` = address[5:0]. Unlisted addresses read 0 and ignore writes.
+
+Chip registers
+--------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00
+     - ``ID``
+     - R
+     - 0xECD0_0104
+     - [31:8] 0xECD001, [3:0] ``NUM_TONES``
+   * - 0x01
+     - ``CONTROL``
+     - RW
+     - 0x0000_0000
+     - [0] ``DP_RESET``, [1] ``ADC_RESET``, [2] ``OUT_ENABLE``, [3] ``NOTCH_ENABLE``,
+       [8] ``BG_CLEAR`` (write 1 starts a clear, reads 1 while a clear runs)
+   * - 0x02
+     - ``STATUS``
+     - R, W1C
+     - 0x0000_0000
+     - sticky events, cleared by writing 1: [0] ``FIFO_OVERFLOW``, [1] ``EMPTY_SLOT``,
+       [2] ``INDEX_MISMATCH``, [3] ``BIN_OVERRUN``, [4] ``RECORD_DROP``, [5] ``CLEAR_DROP``,
+       [6] ``ENCODER_ERROR``; levels, read only: [8] ``REF_VALID``, [9] ``CLEAR_BUSY``
+   * - 0x03
+     - ``IRQ_ENABLE``
+     - RW
+     - 0x0000_0000
+     - [6:0] one enable per sticky event of ``STATUS``
+   * - 0x04
+     - ``ADC_TIMING``
+     - RW, R
+     - 0x0000_0003
+     - [2:0] ``READ_CYCLE`` (0 to 5; 6 and 7 act as 5), [10:8] ``ARRIVAL_CYCLE`` (read only)
+   * - 0x05
+     - ``TRACKER``
+     - RW
+     - 0x0000_02E6
+     - [3:0] ``KP_SHIFT``, [7:4] ``KI_SHIFT``, [8] ``DIRECTION`` (0 forward, count rising),
+       [9] ``INDEX_ENABLE``, [27:16] ``INDEX_COUNT``
+   * - 0x06
+     - ``ANGLE``
+     - R
+     - 0
+     - [31:0] fine spin angle, a full turn is 2^32
+   * - 0x07
+     - ``POSITION``
+     - R
+     - 0
+     - [11:0] encoder count, [31:16] revolution
+   * - 0x08
+     - ``NOTCH``
+     - RW
+     - 0x0000_0084
+     - [3:0] ``UPDATE_SHIFT`` (k), [7:4] ``OUTPUT_SHIFT``, [31:16] ``THRESHOLD`` (reserved: reads 0,
+       writes ignored)
+
+The interrupt is ``irq`` = OR over i of (``STATUS[i]`` AND ``IRQ_ENABLE[i]``), i = 0 to 6, registered.
+
+Frontend registers
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``cfg_addr``
+     - Name
+     - Access
+     - Reset
+     - Fields
+   * - 0x00 + t
+     - ``FTW[t]``
+     - RW
+     - 0
+     - [31:0] frequency tuning word of tone t; the tone is ``FTW`` x 19.583 MHz / 2^32
+   * - 0x04 + t
+     - ``AMPLITUDE[t]``
+     - RW
+     - 0
+     - [15:0] unsigned amplitude of tone t in the excitation
+   * - 0x08 + t
+     - ``REFERENCE[t]``
+     - RW
+     - 0x0000_7FFF
+     - [15:0] ``REF_COS``, [31:16] ``REF_SIN``, signed, scaled by 2^15
+   * - 0x0C
+     - ``FRONTEND_ID``
+     - R
+     - 0x0000_0004
+     - [3:0] ``NUM_TONES``
+
+Conflicts on one register or resource
+-------------------------------------
+
+* A write of 1 to a ``STATUS`` bit in the same cycle as the event that sets it leaves the bit set.
+* A write of ``BG_CLEAR`` = 1, a datapath reset release or an index realignment while a clear runs
+  restarts the sweep at bin 0.
+* Any frontend register may be written at any time. ``FTW``, ``AMPLITUDE`` and ``REFERENCE`` take
+  effect at the next slot or CIC output that reads them.
+* The notch and the framer share the output grid memories. In a cycle in which both access one of them,
+  the notch's write is done and the framer's read is retried in the next cycle.
+* A bin whose resampled values reach the notch while a background clear runs is dropped, no record is
+  sent for it, and ``CLEAR_DROP`` is set. A clear that is requested while the notch works on a bin
+  starts once that bin's last background write is done. So a clear never races with a
+  read-modify-write of the background.
+
+Datapath arithmetic
+-------------------
+
+All values are two's complement unless stated. ``>>>`` is an arithmetic shift right, ``sat_n`` clamps to
+the n-bit signed range, and additions of phases and counts wrap.
+
+Sample slots and the ADC FIFO
+   Slot index s counts ``sample_slot`` strobes from 0 after the datapath reset. ADC words are paired in
+   the ADC clock domain: a word with ``adc_frame`` high is coil 0, the next word with ``adc_frame`` low is
+   coil 1, and the pair enters an 8-pair FIFO. A word that breaks this order is dropped. A pair arriving
+   at a full FIFO is dropped and sets ``FIFO_OVERFLOW``. In slot cycle ``READ_CYCLE`` the core reads one
+   pair if the FIFO holds one and presents it at the next ``sample_slot`` with ``sample_valid`` = 1.
+   Otherwise that slot has ``sample_valid`` = 0, its sample counts as (0, 0), and ``EMPTY_SLOT`` is set
+   once a pair has been read since the last ADC capture or datapath reset. ``ARRIVAL_CYCLE`` is the slot
+   cycle in which the core last saw the FIFO become non-empty, so the host can set ``READ_CYCLE`` at
+   least two cycles after it.
+
+Sine and cosine
+   The table has 256 entries S[i] = round(32767 x sin(2 pi (i + 0.5) / 1024)), i = 0 to 255. For a phase
+   p (32 bits), let a = p[31:22], q = a[9:8] and i = a[7:0]. sin(p) is S[i], S[255 - i], -S[i] and
+   -S[255 - i] for q = 0, 1, 2 and 3. cos(p) = sin(p + 2^30).
+
+NCOs and excitation
+   Each tone has a 32-bit phase. Slot s uses phase_t(s), then phase_t(s + 1) = phase_t(s) + ``FTW[t]``,
+   with phase_t(0) = 0. The excitation word of slot s is
+   dac(s) = sat_14((sum over t of ``AMPLITUDE[t]`` x sin(phase_t(s)) + 2^17) >>> 18), and the frontend
+   presents it once per slot on ``exc_data`` with ``exc_valid``. ``dac_d`` shows it from the next rising
+   edge of ``smp_clk`` after ``exc_valid`` until the following one.
+
+Mixers
+   With the slot's sample (x_0, x_1) (14 bits each), for each tone t and coil c:
+   I_tc(s) = (x_c x cos(phase_t(s)) + 2^5) >>> 6 and Q_tc(s) = (-(x_c x sin(phase_t(s))) + 2^5) >>> 6,
+   24 bits each.
+
+CIC filters
+   Each of the 16 streams has three integrators and three combs of 42 bits. Per slot, in this order of
+   evaluation with the old values on the right: i3 = i3 + i2, i2 = i2 + i1, i1 = i1 + x(s). After the
+   update of every slot s with s mod 64 = 63, with v = i3: c1 = v - v', c2 = c1 - c1', c3 = c2 - c2',
+   where primes are the values saved at the previous decimation (all 0 after the datapath reset). The
+   CIC output is y = c3[41:10], 32 bits.
+
+Reference rotation
+   For each tone t and coil c, with (I, Q) the CIC outputs of that pair and (rc, rs) = (``REF_COS[t]``,
+   ``REF_SIN[t]``): I' = sat_32((I x rc - Q x rs + 2^14) >>> 15) and
+   Q' = sat_32((I x rs + Q x rc + 2^14) >>> 15).
+
+IQ stream order
+   The frontend presents the 16 rotated words of one decimation on ``iq_data`` with ``iq_valid``, one
+   word per cycle at most, in stream order 0 to 15, where stream = 4t + 2c + q and q is 0 for I and 1 for
+   Q. The last word of one decimation comes before the first of the next.
+
+Angle tracker
+   ``enc_a``, ``enc_b`` and ``enc_z`` each pass a two-flop synchronizer. The decoder counts x4 on the
+   synchronized (a, b): the sequence 00, 10, 11, 01, 00 (A leading) is +1 per step and the reverse is -1.
+   A change of both bits at once is no step and sets ``ENCODER_ERROR``. The count has 12 bits. In every
+   cycle, all registers updated together from their old values:
+
+   * count = count + step
+   * e = ({count + step, 20'b0} - angle), 32 bits, signed
+   * velocity = velocity + (e >>> ``KI_SHIFT``), 32 bits, using the old e
+   * angle = angle + velocity + (e >>> ``KP_SHIFT``), using the old velocity and old e
+
+   An encoder edge at the pad reaches the angle within 6 core cycles (two synchronizer stages, the count
+   and error register, and the angle register, plus up to one cycle before the first stage).
+
+Index
+   A qualified index is a rising edge of (z AND a AND b) on the synchronized inputs while
+   ``INDEX_ENABLE`` is 1. With d = count - ``INDEX_COUNT`` (signed 12 bits):
+
+   * The first qualified index after the chip reset, whatever d is, loads count with ``INDEX_COUNT``,
+     angle with {``INDEX_COUNT``, 20'b0} and e with 0, sets ``REF_VALID`` and starts a background clear.
+   * Later, if \|d\| <= 4, count is loaded with ``INDEX_COUNT`` and the loop pulls the angle along.
+   * Otherwise ``INDEX_MISMATCH`` is set and the index is counted if d equals the d of the previous
+     mismatch (else the count of such indexes restarts at 1). At 3 successive mismatches with the same
+     d the tracker realigns as at the first index, including the background clear.
+
+Bin events
+   The bin is angle[31:23] (8 encoder counts). The tracker remembers the last bin that issued an event.
+   With ``DIRECTION`` = 0 an event is issued when the bin equals that bin + 1 (mod 512), with
+   ``DIRECTION`` = 1 when it equals that bin - 1. Backward motion issues no event, so a probe resting on a
+   boundary gives at most one event. After a realignment the remembered bin is the new bin, without an
+   event. The revolution counter (16 bits) counts events for bin 0.
+
+Resampler
+   A 6-bit slot counter n advances at every ``sample_slot``. When stream 0 of a decimation arrives, its
+   block time T = n is saved. A bin event in a cycle with slot counter n takes f = (n - T) mod 64, using
+   T from before any update in that cycle. After the next block has arrived in full, each stream gives
+   v = sat_32(p + (((y - p) x f) >>> 6)), where p is the stream's value in the block before the event and
+   y its value in the block after it. A bin event that arrives while an earlier one still waits for its
+   block is dropped and sets ``BIN_OVERRUN``.
+
+Notch
+   For bin b and each pair (t, c) in the order (0, 0), (0, 1), (1, 0), ... the engine reads the background
+   word {Q_bg, I_bg} (32 bits each) of memory 2t + c at address b, and computes per component
+   r = sat_32(v - bg). With ``NOTCH_ENABLE`` = 1 it writes back bg + (r >>> k) (k = ``UPDATE_SHIFT``),
+   computed in 33 bits and saturated to 32. The residual leaves as o = sat_16(r >>> ``OUTPUT_SHIFT``).
+   The output grid memory of tone t gets, at address b, {o(Q, c=1), o(I, c=1), o(Q, c=0), o(I, c=0)}.
+   A background clear writes 0 to every address of every background memory.
+
+Output record
+   When ``OUT_ENABLE`` is 1 each finished bin joins a queue of 4; a bin that finds it full is dropped and
+   sets ``RECORD_DROP``. The framer reads the bin's four output-grid words and sends one record, nibble
+   by nibble, most significant first, with ``out_d`` at 0 between records:
+
+   .. list-table::
+      :header-rows: 1
+
+      * - Field
+        - Nibbles
+        - Value
+      * - sync
+        - 4
+        - 0xAC35
+      * - bin
+        - 3
+        - {3'b000, b}
+      * - revolution
+        - 4
+        - revolution counter at the bin event
+      * - flags
+        - 1
+        - [0] ``REF_VALID``, [1] ``NOTCH_ENABLE``, [3:2] 0
+      * - payload
+        - 16 per tone
+        - for each tone from 0, its output-grid word from bit 63 down
+      * - CRC
+        - 4
+        - CRC-16 (polynomial 0x1021, initial value 0xFFFF, no reflection, no final XOR) over the bits
+          from bin to the end of the payload
+
+   A record of four tones has 80 nibbles and takes 2.72 us.
+
+Frontend partition ports
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Function
+   * - ``clk``
+     - in
+     - core clock
+   * - ``rst_n``
+     - in
+     - datapath reset, from the chip's synchronizer, active low
+   * - ``cfg_rst_n``
+     - in
+     - chip reset for the register bank, active low
+   * - ``sample_slot``
+     - in
+     - one-cycle strobe in slot cycle 0
+   * - ``sample_valid``, ``sample_coil0[13:0]``, ``sample_coil1[13:0]``
+     - in
+     - the slot's sample, valid with ``sample_slot``
+   * - ``cfg_write``, ``cfg_read``, ``cfg_addr[5:0]``, ``cfg_wdata[31:0]``
+     - in
+     - one-cycle strobes; a write takes effect at that edge, and ``cfg_rdata`` holds the read value
+       from the next cycle until the next read
+   * - ``cfg_rdata[31:0]``
+     - out
+     - read data
+   * - ``exc_valid``, ``exc_data[13:0]``
+     - out
+     - the slot's excitation word, once per slot
+   * - ``iq_valid``, ``iq_stream[3:0]``, ``iq_data[31:0]``
+     - out
+     - one rotated CIC output per strobe
+   * - ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
+     - in, out
+     - test controls and two scan segments

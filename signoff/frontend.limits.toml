@@ -1,0 +1,45 @@
+kind = "block"
+kit = "ihp-sg13g2"
+
+# twice the partition's planned 17,000 standard cells
+cells = 34000
+
+[[corner]]
+name = "slow_1p08V_125C"
+role = "slow"
+rc = "max"
+
+[[corner]]
+name = "typ_1p20V_25C"
+role = "typical"
+rc = "nom"
+
+[[corner]]
+name = "fast_1p32V_m40C"
+role = "fast"
+rc = "min"
+
+# this level's share of the 3% static drop per rail
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "Metal5"
+top_supply_layer = "TopMetal1"
+
+[timing]
+max_delay_ns = 8.5
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 8.5106
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 40.0
+
+[[timing.clock]]
+name = "*"
+uncertainty_ns = [0.05, 0.25]
