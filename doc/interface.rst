@@ -269,8 +269,13 @@ Conflicts on one register or resource
 * A write of 1 to a ``STATUS`` bit in the same cycle as the event that sets it leaves the bit set.
 * A write of ``BG_CLEAR`` = 1, a datapath reset release or an index realignment while a clear runs
   restarts the sweep at bin 0.
-* Any frontend register may be written at any time. ``FTW``, ``AMPLITUDE`` and ``REFERENCE`` take
-  effect at the next slot or CIC output that reads them.
+* Any frontend register may be written at any time, and a read in the same cycle as a write to the same
+  address returns the old value. Each register is read by the datapath at a fixed point, so a write takes
+  effect from the first read after it. ``FTW[t]`` is read in slot cycle 1 + t of slot s and sets
+  phase_t(s + 1). ``AMPLITUDE[t]`` is read in slot cycle 2 + t of slot s for dac(s). ``REFERENCE[t]`` is
+  read once per decimation, 11 + 32t cycles after the ``sample_slot`` of slot 64m + 63.
+* ``READ_CYCLE`` is taken once per slot, at the end of slot cycle 5, so a write in mid-slot never gives two
+  reads or none in one slot.
 * The notch and the framer share the output grid memories. In a cycle in which both access one of them,
   the notch's write is done and the framer's read is retried in the next cycle.
 * A bin whose resampled values reach the notch while a background clear runs is dropped, no record is
@@ -287,7 +292,8 @@ the n-bit signed range, and additions of phases and counts wrap.
 Sample slots and the ADC FIFO
    Slot index s counts ``sample_slot`` strobes from 0 after the datapath reset. ADC words are paired in
    the ADC clock domain: a word with ``adc_frame`` high is coil 0, the next word with ``adc_frame`` low is
-   coil 1, and the pair enters an 8-pair FIFO. A word that breaks this order is dropped. A pair arriving
+   coil 1, and the pair enters an 8-pair FIFO. A word with ``adc_frame`` low that does not follow a coil 0
+   word is dropped, and a second word with ``adc_frame`` high replaces the first. A pair arriving
    at a full FIFO is dropped and sets ``FIFO_OVERFLOW``. In slot cycle ``READ_CYCLE`` the core reads one
    pair if the FIFO holds one and presents it at the next ``sample_slot`` with ``sample_valid`` = 1.
    Otherwise that slot has ``sample_valid`` = 0, its sample counts as (0, 0), and ``EMPTY_SLOT`` is set
@@ -304,8 +310,8 @@ NCOs and excitation
    Each tone has a 32-bit phase. Slot s uses phase_t(s), then phase_t(s + 1) = phase_t(s) + ``FTW[t]``,
    with phase_t(0) = 0. The excitation word of slot s is
    dac(s) = sat_14((sum over t of ``AMPLITUDE[t]`` x sin(phase_t(s)) + 2^17) >>> 18), and the frontend
-   presents it once per slot on ``exc_data`` with ``exc_valid``. ``dac_d`` shows it from the next rising
-   edge of ``smp_clk`` after ``exc_valid`` until the following one.
+   presents it once per slot on ``exc_data`` with ``exc_valid``, in slot cycle 3 of slot s + 1. ``dac_d``
+   shows dac(s) from the rising edge of ``smp_clk`` that starts slot s + 2 until the next one.
 
 Mixers
    With the slot's sample (x_0, x_1) (14 bits each), for each tone t and coil c:

@@ -1,0 +1,228 @@
+Specification
+=============
+
+Nouadhibou-ECD is the signal processor of a rotating-probe eddy-current instrument for bolt-hole and
+tube-bore inspection. It drives the probe through a 14-bit excitation DAC, demodulates two coil channels
+from an interleaved 14-bit ADC at every excitation tone, places the results on a 512-bin grid of spin
+angle, removes the background that repeats from one revolution to the next, and streams the residuals out
+on a 4-bit port. It is one chip in IHP SG13G2 with a pad ring, a seal ring and fill, and replaces an
+earlier part whose 72-pin QFN pinout the board keeps.
+
+The pins, registers, frames and the arithmetic of every stage are specified in the Interface document.
+This document gives the structure, the clocking, the memories, the floorplan and the sizes and margins
+that follow from them.
+
+Rates and sizes
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Derivation
+   * - core clock
+     - 117.5 MHz, 8.5106 ns
+     - requirement
+   * - sample slot
+     - 6 cycles, 51.064 ns, 19.583 MHz
+     - one sample per coil per slot
+   * - ADC word rate
+     - 39.17 MHz
+     - two words (coil 0, coil 1) per slot
+   * - output clock
+     - 4 cycles, 34.043 ns, 29.375 MHz
+     - core / 4
+   * - tones, ``NUM_TONES``
+     - 4 (2 to 4 allowed)
+     - chosen at the first synthesis, see the run records
+   * - demodulated streams
+     - 16
+     - 4 per tone: I and Q of each coil
+   * - CIC output rate
+     - 305.99 kHz
+     - slot rate / 64
+   * - encoder counts per turn
+     - 4,096
+     - 1,024 lines, x4 decoding
+   * - counts per bin
+     - 8
+     - 4,096 / 512
+   * - bin period at 3,000 rpm
+     - 39.06 us, 4,590 cycles
+     - 60 / (3,000 x 512)
+   * - CIC outputs per bin at 3,000 rpm
+     - 12.8
+     - 305.99 kHz x 39.06 us
+   * - record time, four tones
+     - 2.72 us
+     - 80 nibbles x 34.043 ns, 7% of a bin period
+   * - background memory
+     - 8 x 512 x 64 bits
+     - one per tone and coil, I and Q of 32 bits
+   * - output grid memory
+     - 4 x 512 x 64 bits
+     - one per tone, four residuals of 16 bits
+
+Structure
+---------
+
+The design has two levels. The top level ``chip`` (module ``ecd_chip``) holds the pads, the 12 SRAM macros
+and every unit except the frontend. The frontend (module ``ecd_frontend``) is a hardened partition that
+holds the excitation synthesizer and the demodulator and is placed once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Level
+     - Function
+   * - clock and reset
+     - ``ecd_clock_reset``
+     - chip
+     - slot counter, core/6 and core/4 dividers, test-mode clock muxes, reset synchronizers
+   * - ADC capture
+     - ``ecd_adc_capture``
+     - chip
+     - input registers on ``adc_clk``, pair assembly, 8-pair asynchronous FIFO, read at a fixed slot cycle
+   * - excitation and demodulation
+     - ``ecd_frontend``
+     - frontend
+     - NCOs, shared sine and cosine table, excitation sum, mixers, CIC filters, reference rotation
+   * - DAC output
+     - ``ecd_dac_output``
+     - chip
+     - excitation word registered on ``smp_div_clk``
+   * - angle tracker
+     - ``ecd_angle_tracker``
+     - chip
+     - synchronizers, x4 decoder, type-2 tracking loop, index, bin events
+   * - resampler
+     - ``ecd_resampler``
+     - chip
+     - linear interpolation of every stream at each bin event
+   * - notch
+     - ``ecd_notch``
+     - chip
+     - background read-modify-write, residuals, background clear
+   * - framer
+     - ``ecd_framer``
+     - chip
+     - record queue, output grid reads, nibble stream with CRC
+   * - SPI slave and register file
+     - ``ecd_spi_slave``, ``ecd_register_file``
+     - chip
+     - host access to the chip's and the frontend's registers
+
+Memories, clock gates, clock muxes and synchronizers stand behind wrappers (``ecd_sram_512x64``,
+``ecd_clock_gate``, ``ecd_clock_mux``, ``ecd_reset_bypass``, ``ecd_sync``, ``ecd_reset_sync``).
+
+Pipeline rules
+--------------
+
+A multiplier takes two pipeline stages, no adder is wider than 42 bits in one stage, and every SRAM read
+word is registered at the macro with no logic between the ``A_DOUT`` pins and the register. The macro gives
+its read data 6.4 to 6.6 ns after the clock at the slow corner, which leaves about 1.2 ns of the period for
+the wire to the register, its setup, the uncertainty and the derate.
+
+The tracking loop closes from phase error to angle in two cycles and is not pipelined further. An encoder
+edge at the pad passes the pad (up to 1 ns at the slow corner), waits at most one cycle for the first
+synchronizer stage, and then takes the second stage, the count and error register and the angle register:
+at most four cycles, about 34 ns, against the 6 cycles (51.06 ns) allowed. No input stage stands ahead of
+the synchronizer, and the encoder pad paths carry a tight maximum delay.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Mode
+     - Source
+     - Period
+   * - ``core_clk``
+     - func
+     - port ``clk``
+     - 8.5106 ns
+   * - ``adc_clk``
+     - func
+     - port ``adc_dclk``, asynchronous
+     - 25.51 ns
+   * - ``spi_clk``
+     - func
+     - port ``spi_sclk``, asynchronous
+     - 80 ns
+   * - ``smp_div_clk``
+     - func
+     - core / 6, on the clock mux after the divider register
+     - 51.064 ns
+   * - ``smp_clk``
+     - func
+     - ``smp_div_clk`` forwarded on port ``smp_clk``
+     - 51.064 ns
+   * - ``out_div_clk``
+     - func
+     - core / 4, on the clock mux after the divider register
+     - 34.043 ns
+   * - ``out_clk``
+     - func
+     - ``out_div_clk`` forwarded on port ``out_clk``
+     - 34.043 ns
+   * - ``scan_clk``
+     - shift
+     - port ``clk``, through every test-mode clock mux
+     - 40 ns
+
+``clk`` enters at the south pad next to the south-west corner. One tree serves the top level, the SRAM clock
+pins and the partition's clock pin, so that the insertion delay from the pad stays within 3.5 ns and the
+skew within 0.6 ns over all ``core_clk`` sinks of both levels, measured flat.
+
+``adc_clk`` and ``spi_clk`` are asynchronous to the core. Every crossing is a two-flop synchronizer or a held
+word qualified by one, bounded by a maximum delay of at most 8.5 ns. The ADC FIFO's Gray pointers cross
+bit by bit through synchronizers and its words are read only behind the synchronized pointer. The SPI slave
+hands each request to the core as a toggle with a held address and data word, and the core returns read
+data as a held word with an acknowledge toggle that the SPI side synchronizes during the turnaround byte.
+At 12.5 MHz the turnaround byte lasts 640 ns, or 75 core cycles, against about 6 cycles that the core needs.
+
+The divided clocks are related to ``core_clk``, and crossings into them are timed as single-cycle paths. In
+shift mode ``test_mode`` selects ``clk`` for every domain.
+
+Resets
+------
+
+``rst_n`` is synchronized separately in the core, ADC and divided domains (asserted asynchronously, released
+on the second edge). Two register bits add domain resets: the datapath reset and the ADC capture reset. The
+frontend's register bank is cleared only by the chip reset, over its own port ``cfg_rst_n``. The SPI domain
+has no synchronized reset, because ``spi_sclk`` runs only inside a frame. Its bit counter and frame state are
+cleared asynchronously while ``spi_cs_n`` is high, the release is timed as recovery against ``spi_clk``, and
+the register file ignores a frame that began before its own reset ended. While ``test_mode`` is high, every
+asynchronous reset is taken from the ``rst_n`` pad through a mux after its synchronizer or register bit, so
+shift mode holds them inactive by case analysis.
+
+Memories
+--------
+
+All 12 macros are ``RM_IHPSG13_1P_512x64_c2_bm_bist`` (784.48 x 191.34 um, every signal pin on the bottom
+edge, Metal1 to Metal4 blocked, supply pins on Metal4). ``A_BIST_EN`` is tied low, ``A_DLY`` high and
+``A_BM`` to all ones. The notch owns the background macros, and the notch and the framer share the output
+grid, with the notch's write winning a cycle and the framer's read retried. While ``test_mode`` is high every
+macro is held idle.
+
+Test
+----
+
+Full scan uses two chains from ``scan_in[1:0]`` to ``scan_out[1:0]``, balanced within 10%, each passing
+through one partition segment and then top-level flip-flops in placement order, with no chain ending on a
+synchronizer's first stage. Clock gates with a test enable (``sg13g2_slgcp_1``) serve every enable-driven
+register group, with the test enable on ``scan_en``.
+
+Late change provision
+---------------------
+
+The ``NOTCH`` register reserves the 16-bit ``THRESHOLD`` field for a residual threshold. At this freeze it
+reads zero and does nothing. The change that will use it skips the background write of any pair whose
+residual magnitude exceeds the threshold. Zero will mean disabled, the field will reset to zero, and it
+will return to zero at every background clear and datapath reset, so that a background always starts to
+learn with the threshold off and the host sets a threshold only once the background has settled.
