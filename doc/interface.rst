@@ -278,7 +278,7 @@ Conflicts on one register or resource
   reads or none in one slot.
 * The notch and the framer share the output grid memories. In a cycle in which both access one of them,
   the notch's write is done and the framer's read is retried in the next cycle.
-* A bin whose resampled values reach the notch while a background clear runs is dropped, no record is
+* A bin whose resampled values reach the notch while a background clear runs or waits to start is dropped, no record is
   sent for it, and ``CLEAR_DROP`` is set. A clear that is requested while the notch works on a bin
   starts once that bin's last background write is done. So a clear never races with a
   read-modify-write of the background.
@@ -346,8 +346,11 @@ Angle tracker
    * velocity = velocity + (e >>> ``KI_SHIFT``), 32 bits, using the old e
    * angle = angle + velocity + (e >>> ``KP_SHIFT``), using the old velocity and old e
 
-   An encoder edge at the pad reaches the angle within 6 core cycles (two synchronizer stages, the count
-   and error register, and the angle register, plus up to one cycle before the first stage).
+   An encoder edge at the pad reaches the angle register within 4 core cycles plus the pad delay: up to one
+   cycle to the first synchronizer stage, the second stage, the count and error register and the angle
+   register. The requirement allows 6. The synchronizers leave the chip reset at 0 rather than at the
+   encoder's state, so the decoder starts 3 cycles after the reset ends, and an encoder at rest then gives
+   no step, error or index.
 
 Index
    A qualified index is a rising edge of (z AND a AND b) on the synchronized inputs while
@@ -365,27 +368,33 @@ Bin events
    With ``DIRECTION`` = 0 an event is issued when the bin equals that bin + 1 (mod 512), with
    ``DIRECTION`` = 1 when it equals that bin - 1. Backward motion issues no event, so a probe resting on a
    boundary gives at most one event. After a realignment the remembered bin is the new bin, without an
-   event. The revolution counter (16 bits) counts events for bin 0.
+   event. The revolution counter (16 bits) counts every event for bin 0, including events that are later
+   dropped, and the record of bin 0 carries the count after that event.
 
 Resampler
    A 6-bit slot counter n advances at every ``sample_slot``. When stream 0 of a decimation arrives, its
    block time T = n is saved. A bin event in a cycle with slot counter n takes f = (n - T) mod 64, using
-   T from before any update in that cycle. After the next block has arrived in full, each stream gives
+   T after any update in that cycle, so an event in the cycle in which stream 0 arrives takes f = 0 against
+   the block that has just begun to arrive. After the next block has arrived in full, each stream gives
    v = sat_32(p + (((y - p) x f) >>> 6)), where p is the stream's value in the block before the event and
    y its value in the block after it. A bin event that arrives while an earlier one still waits for its
    block is dropped and sets ``BIN_OVERRUN``.
 
 Notch
-   For bin b and each pair (t, c) in the order (0, 0), (0, 1), (1, 0), ... the engine reads the background
-   word {Q_bg, I_bg} (32 bits each) of memory 2t + c at address b, and computes per component
-   r = sat_32(v - bg). With ``NOTCH_ENABLE`` = 1 it writes back bg + (r >>> k) (k = ``UPDATE_SHIFT``),
-   computed in 33 bits and saturated to 32. The residual leaves as o = sat_16(r >>> ``OUTPUT_SHIFT``).
-   The output grid memory of tone t gets, at address b, {o(Q, c=1), o(I, c=1), o(Q, c=0), o(I, c=0)}.
-   A background clear writes 0 to every address of every background memory.
+   For bin b the engine makes two passes over the pairs (t, c) in the order (0, 0), (0, 1), (1, 0), and so
+   on. In the residual pass it reads the background word {Q_bg, I_bg} (32 bits each) of memory 2t + c at
+   address b and computes per component r = sat_32(v - bg). The residual leaves as
+   o = sat_16(r >>> ``OUTPUT_SHIFT``), and the output grid memory of tone t gets, at address b,
+   {o(Q, c=1), o(I, c=1), o(Q, c=0), o(I, c=0)}. In the update pass, only with ``NOTCH_ENABLE`` = 1, it
+   reads each background word again, forms r in the same way and writes back sat_32(bg + (r >>> k)),
+   computed in 33 bits (k = ``UPDATE_SHIFT``). The shifts and ``NOTCH_ENABLE`` are taken once per bin. A
+   background clear writes 0 to every address of every background memory.
 
 Output record
-   When ``OUT_ENABLE`` is 1 each finished bin joins a queue of 4; a bin that finds it full is dropped and
-   sets ``RECORD_DROP``. The framer reads the bin's four output-grid words and sends one record, nibble
+   When ``OUT_ENABLE`` is 1 each finished bin joins a queue of 4 that includes the record being sent; a
+   bin that finds it full is dropped and sets ``RECORD_DROP``. Clearing ``OUT_ENABLE`` stops new bins from
+   joining, and queued records are still sent. Records follow each other without idle nibbles when the
+   queue holds more than one. The framer reads the bin's four output-grid words and sends one record, nibble
    by nibble, most significant first, with ``out_d`` at 0 between records:
 
    .. list-table::

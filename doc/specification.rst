@@ -222,7 +222,9 @@ Late change provision
 ---------------------
 
 The ``NOTCH`` register reserves the 16-bit ``THRESHOLD`` field for a residual threshold. At this freeze it
-reads zero and does nothing. The change that will use it skips the background write of any pair whose
-residual magnitude exceeds the threshold. Zero will mean disabled, the field will reset to zero, and it
+reads zero and does nothing. The change that will use it skips the update pass of the notch for any bin in
+which the magnitude of some output residual exceeds the threshold. The notch already reads every
+background word of a bin once for the residuals and once more for the update, so the change adds one
+comparison, one flag and one write-enable gate. Zero will mean disabled, the field will reset to zero, and it
 will return to zero at every background clear and datapath reset, so that a background always starts to
 learn with the threshold off and the host sets a threshold only once the background has settled.
