@@ -41,6 +41,7 @@ module ecd_notch
   logic [3:0]                            output_shift_bin;
   logic                                  notch_enable_bin;
   logic                                  ref_valid_bin;
+  logic                                  update_pass;
 
   logic                                  issuing;
   logic [PAIR_BITS-1:0]                  issue_pair;
@@ -62,7 +63,11 @@ module ecd_notch
   logic [1:0][IQ_BITS-1:0]               residual_c;
   logic [1:0][IQ_BITS-1:0]               update_c;
   logic [1:0][OUT_BITS-1:0]              output_c;
-  logic                                  write_back;
+  logic                                  residual_valid;
+  logic                                  residual_last;
+  logic                                  update_start;
+  logic                                  update_write;
+  logic                                  update_last;
 
   logic [PAIRS-1:0]                      read_next;
   logic [PAIRS-1:0]                      write_next;
@@ -112,11 +117,27 @@ module ecd_notch
     end
   end
 
+  // passes over the pairs
+  // the update pass is issued once the last residual of the bin is in stage c
+  assign residual_valid = valid_c & ~update_pass;
+  assign residual_last = residual_valid & (pair_c == LAST_PAIR);
+  assign update_start = residual_last & notch_enable_bin;
+  assign update_write = valid_c & update_pass;
+  assign update_last = update_write & (pair_c == LAST_PAIR);
+
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      update_pass <= 1'b0;
+    end else begin
+      update_pass <= (update_pass | update_start) & ~update_last;
+    end
+  end
+
   // read requests, one memory per cycle in pair order
   always_comb begin
     issuing_next = issuing & (issue_pair != LAST_PAIR);
     issue_pair_next = issue_pair + 1'b1;
-    if (accept) begin
+    if (accept | update_start) begin
       issuing_next = 1'b1;
       issue_pair_next = '0;
     end
@@ -188,11 +209,9 @@ module ecd_notch
   end
 
   // write-back enable per pair
-  assign write_back = valid_c & notch_enable_bin;
-
   always_comb begin
     write_next = '0;
-    write_next[pair_c] = write_back;
+    write_next[pair_c] = update_write;
   end
 
   // background clear
@@ -234,7 +253,7 @@ module ecd_notch
       end
       if (sweep_start) begin
         write_data <= '0;
-      end else if (valid_c) begin
+      end else if (update_write) begin
         write_data <= update_c;
       end
     end
@@ -251,7 +270,7 @@ module ecd_notch
   always_ff @(posedge clk or negedge dp_rst_n) begin
     if (!dp_rst_n) begin
       grid_word <= '0;
-    end else if (valid_c) begin
+    end else if (residual_valid) begin
       grid_word[pair_c * 2 * OUT_BITS +: 2 * OUT_BITS] <= output_c;
     end
   end
@@ -265,8 +284,8 @@ module ecd_notch
       bin_done <= 1'b0;
     end else begin
       bin_active <= (bin_active | accept) & ~bin_done;
-      grid_write <= valid_c & (pair_c == LAST_PAIR);
-      bin_done <= grid_write;
+      grid_write <= residual_last;
+      bin_done <= (grid_write & ~notch_enable_bin) | update_last;
     end
   end
 

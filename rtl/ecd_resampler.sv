@@ -82,9 +82,10 @@ module ecd_resampler
   end
 
   // event admission
-  assign fraction_now = slot_count - block_time;
+  // an event in the cycle of stream 0 takes the new block time, so f is 0 and it waits for the next block
+  assign fraction_now = block_start ? '0 : slot_count - block_time;
   assign accept = bin_event & ~waiting & ~collecting;
-  assign block_begins = block_start & (waiting | accept);
+  assign block_begins = block_start & waiting;
   assign take_word = iq_valid & (collecting | block_begins);
   assign last_word = take_word & (iq_stream == LAST_STREAM);
 
