@@ -36,6 +36,9 @@ module ecd_clock_reset
   logic out_divider;
   logic datapath_active;
   logic capture_active;
+  logic capture_hold;
+  logic adc_reset_source;
+  logic adc_reset_request;
 
   // chip reset
   ecd_reset_sync u_core_reset_sync (
@@ -111,10 +114,12 @@ module ecd_clock_reset
     if (!core_rst_n) begin
       datapath_active <= 1'b0;
       capture_active <= 1'b0;
+      capture_hold <= 1'b0;
       dp_release <= 1'b0;
     end else begin
       datapath_active <= ~dp_reset_bit;
       capture_active <= ~adc_reset_bit;
+      capture_hold <= adc_reset_bit;
       dp_release <= ~dp_reset_bit & ~datapath_active;
     end
   end
@@ -134,9 +139,20 @@ module ecd_clock_reset
   );
 
   // resets of the other clock domains
+  // the adc side takes the pad directly, so that it leaves the chip reset on its own second edge
+  // rather than behind the core synchronizer
+  assign adc_reset_source = rst_n & ~capture_hold;
+
+  ecd_reset_bypass u_adc_reset_source_bypass (
+    .functional_rst_n(adc_reset_source),
+    .pad_rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(adc_reset_request)
+  );
+
   ecd_reset_sync u_adc_reset_sync (
     .clk(adc_clk),
-    .rst_n(adc_core_rst_n),
+    .rst_n(adc_reset_request),
     .test_mode(test_mode),
     .rst_n_out(adc_rst_n)
   );
