@@ -125,8 +125,10 @@ While a reset is held, the logic behind it accepts nothing:
   slots are not flagged until a pair has been read after the release. The first word with
   ``adc_frame`` high that is sampled after the reset has been released in the ADC clock domain starts
   the first pair.
-* After the chip reset the register file ignores an SPI frame whose ``spi_cs_n`` fell before the core
-  reset was released. The first frame that starts afterwards is served in full.
+* After the chip reset the register file ignores an SPI frame whose first rising ``spi_sclk`` edge came
+  before the core reset was released. The first frame that starts afterwards is served in full. The SPI
+  side's request toggles are cleared by the chip reset straight from the pad, while its bit counter and
+  frame state are cleared by ``spi_cs_n`` high.
 
 Register access by SPI
 ----------------------
