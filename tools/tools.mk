@@ -174,3 +174,10 @@ lint-frontend lint-chip: lint-%: $(LINT_OURS)
 	$(SYNTH) lint --top $(TOP_$*) --threads $(TOOL_THREADS) --rules $(LINT_RULES) --portable --empty-blackboxes \
 	  --gate sg13g2_slgcp_1 \
 	  $(addprefix --ours ,$(LINT_OURS)) $(RTL_FILES)
+
+# every tool of this file is on the path
+.PHONY: tools-present
+tools-present:
+	@for command in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+	  command -v $$command > /dev/null || { echo "missing tool: $$command"; exit 1; }; \
+	done
