@@ -1,0 +1,73 @@
+SHELL := /bin/bash
+BUILD_DIR ?= build
+SIGNOFF ?= signoff
+SIGNOFF_JOBS ?= 8
+VERILATOR ?= verilator
+
+include tools/tools.mk
+include flow/flow.mk
+
+LEVELS := frontend chip
+UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb
+
+.PHONY: help ci lock function unit unit-poppy synth place early equiv floorplan-check pictures clean
+
+help:
+	@echo "make ci          what CI runs: function checks, unit benches, synthesis, placement,"
+	@echo "                 equivalence, early sign-off and the floorplan checks"
+	@echo "make function    sign-off's lock, design, bench and mutant checks of both levels"
+	@echo "make unit        the unit benches in Verilator (unit-poppy: in the simulator of tools/)"
+	@echo "make place       both levels through detailed placement"
+	@echo "make early       sign-off's early checks of both placed levels"
+	@echo "make pictures    layout pictures of the placed levels"
+
+# sign-off of the sources: design description, bench and mutants
+lock:
+	$(SIGNOFF) lock
+
+function: $(addprefix function-,$(LEVELS))
+
+function-%:
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/$*-function
+
+# unit benches, built and run one at a time; a run passes only on a last line of BENCH PASS
+unit: $(addprefix unit-,$(UNIT_BENCHES))
+
+unit-%:
+	@mkdir -p $(BUILD_DIR)/unit/$*
+	@$(VERILATOR) --binary --timing -j $(TOOL_THREADS) -f tb/unit/$*.f --top-module $* \
+	  -Mdir $(BUILD_DIR)/unit/$*/verilator -o sim > $(BUILD_DIR)/unit/$*/build.log 2>&1 \
+	  || { tail -n 20 $(BUILD_DIR)/unit/$*/build.log; exit 1; }
+	@$(BUILD_DIR)/unit/$*/verilator/sim > $(BUILD_DIR)/unit/$*/run.log 2>&1; \
+	  status=$$?; grep -E 'FIGURE|BENCH' $(BUILD_DIR)/unit/$*/run.log; \
+	  test $$status -eq 0 && test "$$(grep -v '^- ' $(BUILD_DIR)/unit/$*/run.log | grep -v '^$$' | tail -n 1)" = "BENCH PASS"
+
+unit-poppy: $(addprefix unit-poppy-,$(UNIT_BENCHES))
+
+unit-poppy-%:
+	@$(MAKE) --no-print-directory sim-$* SIM_LIST=tb/unit/$*.f > $(BUILD_DIR)/unit/$*/poppy.log 2>&1; \
+	  status=$$?; grep -E 'FIGURE|BENCH' $(BUILD_DIR)/unit/$*/poppy.log; \
+	  test $$status -eq 0 && test "$$(grep -v '^$$' $(BUILD_DIR)/unit/$*/poppy.log | tail -n 1)" = "BENCH PASS"
+
+# layout through detailed placement, with the flow's own checks
+synth: synth-frontend synth-chip
+
+place: $(foreach level,$(LEVELS),$(BUILD_DIR)/$(level)/place.odb)
+
+floorplan-check: flow-check
+
+pictures: flow-pictures
+
+# sign-off's constraint and tap checks on the placed levels
+early: $(addprefix early-,$(LEVELS))
+
+early-%: $(BUILD_DIR)/%/place.odb
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/$*/place.def --out $(BUILD_DIR)/ci/$*-early
+
+equiv: $(addprefix equiv-,$(LEVELS))
+
+ci:
+	@bash scripts/ci.sh
+
+clean:
+	rm -rf $(BUILD_DIR)/*
