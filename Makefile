@@ -10,13 +10,13 @@ include flow/flow.mk
 LEVELS := frontend chip
 UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb
 
-.PHONY: help ci lock function unit unit-poppy synth place early equiv floorplan-check pictures clean
+.PHONY: help ci lock function unit unit-sim synth place early equiv floorplan-check pictures clean
 
 help:
 	@echo "make ci          what CI runs: function checks, unit benches, synthesis, placement,"
 	@echo "                 equivalence, early sign-off and the floorplan checks"
 	@echo "make function    sign-off's lock, design, bench and mutant checks of both levels"
-	@echo "make unit        the unit benches in Verilator (unit-poppy: in the simulator of tools/)"
+	@echo "make unit        the unit benches in Verilator (unit-sim: in the simulator named in tools/)"
 	@echo "make place       both levels through detailed placement"
 	@echo "make early       sign-off's early checks of both placed levels"
 	@echo "make pictures    layout pictures of the placed levels"
@@ -42,12 +42,12 @@ unit-%:
 	  status=$$?; grep -E 'FIGURE|BENCH' $(BUILD_DIR)/unit/$*/run.log; \
 	  test $$status -eq 0 && test "$$(grep -v '^- ' $(BUILD_DIR)/unit/$*/run.log | grep -v '^$$' | tail -n 1)" = "BENCH PASS"
 
-unit-poppy: $(addprefix unit-poppy-,$(UNIT_BENCHES))
+unit-sim: $(addprefix unit-sim-,$(UNIT_BENCHES))
 
-unit-poppy-%:
-	@$(MAKE) --no-print-directory sim-$* SIM_LIST=tb/unit/$*.f > $(BUILD_DIR)/unit/$*/poppy.log 2>&1; \
-	  status=$$?; grep -E 'FIGURE|BENCH' $(BUILD_DIR)/unit/$*/poppy.log; \
-	  test $$status -eq 0 && test "$$(grep -v '^$$' $(BUILD_DIR)/unit/$*/poppy.log | tail -n 1)" = "BENCH PASS"
+unit-sim-%:
+	@$(MAKE) --no-print-directory sim-$* SIM_LIST=tb/unit/$*.f > $(BUILD_DIR)/unit/$*/sim.log 2>&1; \
+	  status=$$?; grep -E 'FIGURE|BENCH' $(BUILD_DIR)/unit/$*/sim.log; \
+	  test $$status -eq 0 && test "$$(grep -v '^$$' $(BUILD_DIR)/unit/$*/sim.log | tail -n 1)" = "BENCH PASS"
 
 # layout through detailed placement, with the flow's own checks
 synth: synth-frontend synth-chip

@@ -7,7 +7,7 @@ steps=(
   "function-chip"
   "function-frontend"
   "unit"
-  "unit-poppy"
+  "unit-sim"
   "synth-frontend"
   "synth-chip"
   "place"
