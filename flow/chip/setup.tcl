@@ -1,0 +1,125 @@
+set DESIGN_NAME ecd_chip
+set PLATFORM_DIR $::env(PLATFORM_DIR)
+set NETLIST $::env(NETLIST)
+set SDC_FILE $::env(SDC_FILE)
+set FRONTEND_VIEWS $::env(BUILD_DIR)/frontend/abstract
+
+# libraries
+set TECH_LEF $PLATFORM_DIR/lef/sg13g2_tech.lef
+set SRAM RM_IHPSG13_1P_512x64_c2_bm_bist
+set LEF_FILES [list \
+  $PLATFORM_DIR/lef/sg13g2_stdcell.lef \
+  $PLATFORM_DIR/lef/sg13g2_io.lef \
+  $PLATFORM_DIR/lef/bondpad_70x70.lef \
+  $PLATFORM_DIR/lef/$SRAM.lef \
+  $FRONTEND_VIEWS/ecd_frontend.lef]
+set CORNERS {slow fast}
+set LIB_FILES(slow) [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+  $PLATFORM_DIR/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib \
+  $::env(BUILD_DIR)/flow/views/${SRAM}_slow_1p08V_125C.lib \
+  $FRONTEND_VIEWS/ecd_frontend_slow.lib]
+set LIB_FILES(fast) [list \
+  $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+  $PLATFORM_DIR/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib \
+  $::env(BUILD_DIR)/flow/views/${SRAM}_fast_1p32V_m55C.lib \
+  $FRONTEND_VIEWS/ecd_frontend_fast.lib]
+set SETUP_CORNER slow
+set DONT_USE_CELLS {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
+
+# timing
+set SETUP_SLACK_MARGIN 0.0
+set MAX_TRANSITION 0.75
+
+# layers
+set MIN_ROUTING_LAYER Metal2
+set MAX_ROUTING_LAYER Metal5
+
+# floorplan
+set PLACE_SITE CoreSite
+set CORE_UTILIZATION 53
+source $::env(BUILD_DIR)/frontend/figures.tcl
+
+# seal ring 70, bond pad 70, pad 180, then 80 for the core ring and the pad wires
+set SEAL_RING 70
+set BOND_PAD 70
+set PAD_DEPTH 180
+set CORE_RING_SPACE 80
+
+set MACRO_HALO 10
+
+# channels: routes between the bands can only cross the SRAM rows beside the
+# partition, between the columns and east of them, and about 420 nets cross the
+# lower row (the notch's read and write words), so those three are 40, 100 and 40 wide
+set WEST_CHANNEL 60
+set NORTH_CHANNEL 150
+set FRONTEND_CHANNEL 40
+set COLUMN_CHANNEL 100
+set EAST_STRIP 40
+set PAIR_GAP [expr {2 * $MACRO_HALO}]
+
+# registers at the pads of these ports, in the channel of that side
+set PAD_REGISTERS {
+  west  {adc_d* adc_frame}
+  north {dac_d*}
+}
+
+# unit groups: clock root and tracker by the clock pad, the framer with the output
+# grid by the east pads; each keeps one side of its area (width or height) and sits
+# at the low or high end or the middle of the other. The notch is left to the placer,
+# which puts it in band 2 between the macros it serves: held in band 1, its writes
+# to the output grid in band 3 missed setup by 1.6 ns at placement.
+set GROUP_DENSITY 0.5
+set UNIT_GROUPS {
+  sw_block height low  {u_core.u_tracker.* u_core.u_clock_reset.*}
+  band3    height high {u_core.u_framer.*}
+}
+
+# pads in order along each side, south and north from west to east, west and east
+# from south to north; VDD, VSS, IOVDD and IOVSS stand for the next supply pad of that kind
+proc bus {name first last} {
+  set bits {}
+  for {set i $first} {$i <= $last} {incr i} {
+    lappend bits "$name\[$i\]"
+  }
+  return $bits
+}
+set PAD_SIDES [list \
+  south [list clk VDD VSS rst_n enc_a enc_b enc_z IOVDD IOVSS test_mode scan_en \
+           {scan_in[0]} {scan_in[1]} VDD VSS {scan_out[0]} {scan_out[1]} IOVSS] \
+  west  [concat [bus adc_d 0 6] adc_dclk VDD VSS adc_frame [bus adc_d 7 13]] \
+  north [concat [bus dac_d 0 6] smp_clk VDD VSS IOVDD [bus dac_d 7 13]] \
+  east  [concat VDD VSS IOVDD IOVSS spi_sclk spi_cs_n spi_mosi spi_miso irq VDD VSS \
+           [bus out_d 0 3] out_clk IOVDD IOVSS]]
+set SUPPLY_PADS {VDD sg13g2_IOPadVdd VSS sg13g2_IOPadVss IOVDD sg13g2_IOPadIOVdd IOVSS sg13g2_IOPadIOVss}
+set IO_FILLERS {sg13g2_Filler10000 sg13g2_Filler4000 sg13g2_Filler2000 sg13g2_Filler1000 sg13g2_Filler400 sg13g2_Filler200}
+
+# scan
+set SCAN_CHAINS 2
+set SCAN_FLOPS {
+  sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1
+  sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2
+  sg13g2_dfrbp_1  sg13g2_sdfrbp_1
+  sg13g2_dfrbp_2  sg13g2_sdfrbp_2
+}
+set SCAN_CLOCK_GATES {sg13g2_slgcp_1}
+set SYNCHRONIZER_FIRST_STAGE {*.stage1$*}
+set SCAN_ENABLE {pad scan_en p2c}
+set SCAN_SOURCES {{master ecd_frontend scan_out[0]} {master ecd_frontend scan_out[1]}}
+set SCAN_SINKS {{pad scan_out[0] c2p} {pad scan_out[1] c2p}}
+set SCAN_STRIPE_HEIGHT 37.8
+
+# place
+set PLACE_DENSITY 0.60
+
+# cts
+set CTS_CLUSTER_SIZE 8
+set CTS_CLUSTER_DIAMETER 60
+set CTS_BUF_DISTANCE 900
+set CTS_MAX_SKEW 0.3
+set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# hold into the SRAMs needs a tenth of a nanosecond in hand
+set HOLD_SLACK_MARGIN 0.1
+
+# route
+set GLOBAL_ROUTING_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}

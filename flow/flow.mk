@@ -1,0 +1,132 @@
+# PNR, the place-and-route program, comes from tools/tools.mk.
+
+FLOW_DIR ?= flow
+BUILD_DIR ?= build
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/ihp-sg13g2
+OPENROAD ?= openroad
+FLOW_THREADS ?= 4
+PLACE_SEED ?= 1
+
+NETLIST_frontend ?= $(BUILD_DIR)/frontend/synth/netlist.v
+NETLIST_chip ?= $(BUILD_DIR)/chip/synth/netlist.v
+SDC_frontend ?= constraints/frontend_flow.sdc
+SDC_chip ?= constraints/chip_flow.sdc
+
+FLOW_LEVELS := frontend chip
+FLOW_STAGES := floorplan place cts route
+FLOW_COMMON := $(addprefix $(FLOW_DIR)/lib/,read.tcl save.tcl)
+FLOW_SCRIPTS_floorplan := $(addprefix $(FLOW_DIR)/lib/,floorplan.tcl tracks.tcl scan_objects.tcl scan_swap.tcl)
+FLOW_SCRIPTS_place := $(addprefix $(FLOW_DIR)/lib/,place.tcl scan_objects.tcl scan_stitch.tcl)
+FLOW_SCRIPTS_cts := $(FLOW_DIR)/lib/cts.tcl
+FLOW_SCRIPTS_route := $(FLOW_DIR)/lib/route.tcl
+FLOW_LEVEL_floorplan := floorplan.tcl
+FLOW_LEVEL_cts := clock.tcl
+FLOW_PREVIOUS_place := floorplan
+FLOW_PREVIOUS_cts := place
+FLOW_PREVIOUS_route := cts
+FLOW_TREE_BUILT_route := 1
+
+SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
+SRAM_VIEWS := $(addprefix $(BUILD_DIR)/flow/views/$(SRAM)_,slow_1p08V_125C.lib fast_1p32V_m55C.lib)
+FRONTEND_ABSTRACT_STAGE ?= cts
+FRONTEND_VIEWS := $(addprefix $(BUILD_DIR)/frontend/abstract/ecd_frontend,.lef _slow.lib _fast.lib)
+FLOW_EXTRA_chip := $(SRAM_VIEWS) $(FRONTEND_VIEWS)
+FLOW_EXTRA_chip_floorplan := $(BUILD_DIR)/frontend/figures.tcl
+
+.PHONY: flow-place flow-cts flow-route flow-pictures flow-check flow-clean
+flow-place flow-cts flow-route: flow-%: $(BUILD_DIR)/frontend/%.odb $(BUILD_DIR)/chip/%.odb
+flow-pictures: $(BUILD_DIR)/frontend/place.png $(BUILD_DIR)/chip/place.png
+flow-check: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/place.checks.rpt $(BUILD_DIR)/$(level)/check_floorplan.rpt)
+
+flow-clean:
+	rm -rf $(BUILD_DIR)/flow/views $(BUILD_DIR)/frontend/abstract
+	rm -f $(foreach level,$(FLOW_LEVELS),$(addprefix $(BUILD_DIR)/$(level)/,*.odb *.def *.key* *.log *.rpt *.png figures.tcl times.txt))
+
+FORCE:
+
+# A stage reruns when the hash of its inputs changes: scripts, netlist, SDC, the
+# previous stage's DEF, its own part of setup.tcl (the lines above the first stage
+# heading and those under its own) and the settings given to make. File dates
+# count for nothing.
+define flow_stage
+$(BUILD_DIR)/$(1)/$(2).key: FORCE | $(if $(FLOW_PREVIOUS_$(2)),$(BUILD_DIR)/$(1)/$(FLOW_PREVIOUS_$(2)).odb,$(NETLIST_$(1))) \
+    $(FLOW_EXTRA_$(1)) $(FLOW_EXTRA_$(1)_$(2))
+	@mkdir -p $$(@D)
+	@awk -v stage=$(2) '/^# (floorplan|scan|place|cts|route)$$$$/ { section = $$$$2 } \
+	  section == "" || section == stage || (section == "scan" && stage ~ /floorplan|place/)' \
+	  $(FLOW_DIR)/$(1)/setup.tcl > $$@.settings
+	@sha256sum $(FLOW_COMMON) $(FLOW_SCRIPTS_$(2)) $$@.settings \
+	    $(addprefix $(FLOW_DIR)/$(1)/,$(FLOW_LEVEL_$(2))) $(SDC_$(1)) \
+	    $(if $(FLOW_PREVIOUS_$(2)),$(BUILD_DIR)/$(1)/$(FLOW_PREVIOUS_$(2)).def,$(NETLIST_$(1))) \
+	    $(FLOW_EXTRA_$(1)) $(FLOW_EXTRA_$(1)_$(2)) > $$@.files
+	@{ sed 's/ .*//' $$@.files; echo "$(PLATFORM_DIR) $(PLACE_SEED)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) $(2): inputs changed"; fi
+
+$(BUILD_DIR)/$(1)/$(2).odb: $(BUILD_DIR)/$(1)/$(2).key
+	@echo "$(1) $(2): running"
+	@start=$$$$(date +%s); \
+	LEVEL=$(1) STAGE=$(2) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) RESULTS=$(BUILD_DIR)/$(1) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST=$(NETLIST_$(1)) SDC_FILE=$(SDC_$(1)) PLACE_SEED=$(PLACE_SEED) \
+	STAGE_INPUT=$(if $(FLOW_PREVIOUS_$(2)),$(BUILD_DIR)/$(1)/$(FLOW_PREVIOUS_$(2)).odb) \
+	CLOCK_TREE_BUILT=$(or $(FLOW_TREE_BUILT_$(2)),0) \
+	$(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(FLOW_DIR)/lib/$(2).tcl > $(BUILD_DIR)/$(1)/$(2).log 2>&1 \
+	  || { rm -f $$@; echo "$(1) $(2): failed, see $(BUILD_DIR)/$(1)/$(2).log"; exit 1; }; \
+	echo "$(1) $(2) $$$$(( $$$$(date +%s) - start )) s" | tee -a $(BUILD_DIR)/$(1)/times.txt
+
+# constraints, macros and supplies of the stage, in a session of their own
+$(BUILD_DIR)/$(1)/$(2).checks.rpt: $(BUILD_DIR)/$(1)/$(2).odb $(FLOW_DIR)/lib/checks.tcl
+	@LEVEL=$(1) STAGE=$(2) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) RESULTS=$(BUILD_DIR)/$(1) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE=$(SDC_$(1)) STAGE_INPUT=$(BUILD_DIR)/$(1)/$(2).odb \
+	CLOCK_TREE_BUILT=$(or $(FLOW_TREE_BUILT_$(2)),$(if $(filter cts,$(2)),1,0)) \
+	$(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(FLOW_DIR)/lib/checks.tcl > $(BUILD_DIR)/$(1)/$(2).checks.log 2>&1 \
+	  || { grep -h '^FAIL\|^  ' $$@ 2>/dev/null; tail -n 3 $(BUILD_DIR)/$(1)/$(2).checks.log; rm -f $$@; exit 1; }
+	@echo "$(1) $(2): checks passed"
+endef
+$(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
+
+# frontend views for the chip, one corner a session
+$(BUILD_DIR)/frontend/abstract.key: FORCE | $(BUILD_DIR)/frontend/$(FRONTEND_ABSTRACT_STAGE).odb
+	@mkdir -p $(@D)
+	@sha256sum $(FLOW_DIR)/lib/abstract.tcl $(FLOW_COMMON) $(FLOW_DIR)/frontend/setup.tcl $(SDC_frontend) \
+	    $(BUILD_DIR)/frontend/$(FRONTEND_ABSTRACT_STAGE).def > $@.files
+	@{ sed 's/ .*//' $@.files; echo "$(PLATFORM_DIR)"; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "frontend abstract: inputs changed"; fi
+
+$(FRONTEND_VIEWS) &: $(BUILD_DIR)/frontend/abstract.key
+	@mkdir -p $(BUILD_DIR)/frontend/abstract
+	@for corner in fast slow; do \
+	  LEVEL=frontend STAGE=abstract VIEW_CORNER=$$corner FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) \
+	  RESULTS=$(BUILD_DIR)/frontend PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE=$(SDC_frontend) \
+	  STAGE_INPUT=$(BUILD_DIR)/frontend/$(FRONTEND_ABSTRACT_STAGE).odb \
+	  CLOCK_TREE_BUILT=$(if $(filter cts route,$(FRONTEND_ABSTRACT_STAGE)),1,0) \
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(FLOW_DIR)/lib/abstract.tcl \
+	    > $(BUILD_DIR)/frontend/abstract_$$corner.log 2>&1 \
+	    || { echo "frontend abstract: failed, see $(BUILD_DIR)/frontend/abstract_$$corner.log"; exit 1; }; \
+	done
+
+$(BUILD_DIR)/frontend/figures.tcl: $(BUILD_DIR)/frontend/floorplan.odb
+	@test -f $@
+
+# The SRAM's Liberty gives its output load limit as 6.4e-14 under a unit of 1 pF,
+# which no wire meets; the run-time copy reads it as 0.064 pF.
+$(BUILD_DIR)/flow/views/$(SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(SRAM)_%.lib
+	@mkdir -p $(@D)
+	sed 's/max_capacitance  : "6.4e-14"/max_capacitance  : "0.064"/' $< > $@
+	grep -q 'max_capacitance  : "0.064"' $@ || { rm -f $@; exit 1; }
+
+# pictures and floorplan checks read the DEF in a plain OpenROAD session
+$(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb $(FLOW_DIR)/lib/picture.tcl
+	@LEVEL=$(*D) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE= \
+	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE=$@ IMAGE_RESOLUTION=$(if $(filter chip/%,$*),3.0,1.5) \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(FLOW_DIR)/lib/picture.tcl \
+	  > $(BUILD_DIR)/$*.picture.log 2>&1 || { tail -n 3 $(BUILD_DIR)/$*.picture.log; exit 1; }
+
+$(BUILD_DIR)/chip/check_floorplan.rpt: $(BUILD_DIR)/frontend/check_floorplan.rpt
+
+$(BUILD_DIR)/%/check_floorplan.rpt: $(BUILD_DIR)/%/place.odb scripts/check_floorplan.tcl
+	@LEVEL=$* FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) \
+	CHECK_DEF=$(BUILD_DIR)/$*/place.def CHECK_REPORT=$@.new FRONTEND_REPORT=$(BUILD_DIR)/frontend/check_floorplan.rpt \
+	  $(OPENROAD) -exit -no_splash scripts/check_floorplan.tcl > $(BUILD_DIR)/$*/check_floorplan.log 2>&1 \
+	  || { grep -h '^FAIL' $@.new; tail -n 2 $(BUILD_DIR)/$*/check_floorplan.log; exit 1; }
+	@mv $@.new $@
+	@echo "$*: floorplan checks passed"

@@ -1,0 +1,19 @@
+source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
+source $::env(FLOW_DIR)/lib/read.tcl
+
+global_placement -timing_driven -density $PLACE_DENSITY -random_seed $::env(PLACE_SEED)
+
+# chains follow the first placement
+source $::env(FLOW_DIR)/lib/scan_stitch.tcl
+
+estimate_parasitics -placement
+repair_design
+repair_tie_fanout -separation 2
+repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
+
+# setup repair leaves some long wires on small buffers, which a second pass mends
+repair_design
+detailed_placement
+check_placement
+
+source $::env(FLOW_DIR)/lib/save.tcl
