@@ -79,8 +79,12 @@ foreach {side entries} $PAD_SIDES {
   set pads {}
   foreach entry $entries {
     if {[info exists supply($entry)]} {
-      lappend pads [lindex $supply($entry) 0]
-      set supply($entry) [lrange $supply($entry) 1 end]
+      set pick [lsearch -glob $supply($entry) *_${side}*]
+      if {$pick < 0} {
+        error "floorplan: no $entry pad named for the $side side"
+      }
+      lappend pads [lindex $supply($entry) $pick]
+      set supply($entry) [lreplace $supply($entry) $pick $pick]
     } else {
       set iterms [[[$block findBTerm $entry] getNet] getITerms]
       if {[llength $iterms] != 1} {
@@ -356,6 +360,7 @@ foreach band {0 1 2} {
 
 # the channels beside the columns carry routes between bands, so cells there stay sparse
 set column_a_right [expr {$column_a + $sram_width}]
+create_blockage -region [list [expr {$frontend_x + $frontend_width}] $frontend_y $column_a $frontend_top] -max_density 30
 create_blockage -region [list $column_a_right $core_y $column_b $core_top] -max_density 30
 create_blockage -region [list $column_b_right $core_y $core_right $core_top] -max_density 30
 
