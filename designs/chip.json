@@ -70,7 +70,8 @@
       "+test=resets",
       "+test=registers",
       "+test=index",
-      "+test=conflicts"
+      "+test=conflicts",
+      "+test=dense"
     ]
   },
   "spec": [
