@@ -6,6 +6,8 @@ VERILATOR ?= verilator
 
 include tools/tools.mk
 include flow/flow.mk
+include scripts/checks.mk
+include tools/own_checks.mk
 
 LEVELS := frontend chip
 UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb
@@ -20,6 +22,8 @@ help:
 	@echo "make place       both levels through detailed placement"
 	@echo "make early       sign-off's early checks of both placed levels"
 	@echo "make pictures    layout pictures of the placed levels"
+	@echo "make own-checks  the project's own sign-off scripts (flat timing, clock tree, utilization,"
+	@echo "                 scan shift, four-state run, encoder latency, electromigration)"
 
 # sign-off of the sources: design description, bench and mutants
 lock:
