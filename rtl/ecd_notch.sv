@@ -271,7 +271,12 @@ module ecd_notch
     if (!dp_rst_n) begin
       grid_word <= '0;
     end else if (residual_valid) begin
-      grid_word[pair_c * 2 * OUT_BITS +: 2 * OUT_BITS] <= output_c;
+      // a decoded write: one simulator misplaced the flattened form of an indexed part-select here
+      for (int j = 0; j < PAIRS; j++) begin
+        if (pair_c == PAIR_BITS'(j)) begin
+          grid_word[j * 2 * OUT_BITS +: 2 * OUT_BITS] <= output_c;
+        end
+      end
     end
   end
 

@@ -41,57 +41,85 @@ module ecd_chip_tb;
   localparam longint NEVER = 64'h7FFF_FFFF_FFFF_FFFF;
 
   // pins
+  typedef struct packed {
+    logic rst_n;
+    logic [13:0] adc_d;
+    logic adc_frame;
+    logic adc_dclk;
+    logic spi_sclk;
+    logic spi_cs_n;
+    logic spi_mosi;
+    logic enc_a;
+    logic enc_b;
+    logic enc_z;
+    logic test_mode;
+    logic scan_en;
+    logic [1:0] scan_in;
+  } input_pins_t;
+
+  localparam input_pins_t INPUTS_IDLE = '{rst_n: 1'b0, adc_d: '0, adc_frame: 1'b0, adc_dclk: 1'b0, spi_sclk: 1'b0,
+                                          spi_cs_n: 1'b1, spi_mosi: 1'b0, enc_a: 1'b0, enc_b: 1'b0, enc_z: 1'b0,
+                                          test_mode: 1'b0, scan_en: 1'b0, scan_in: 2'b00};
+
   logic clk = 1'b0;
-  logic rst_n = 1'b0;
-  logic [13:0] adc_d = '0;
-  logic adc_frame = 1'b0;
-  logic adc_dclk = 1'b0;
+  input_pins_t pins = INPUTS_IDLE;
   wire [13:0] dac_d;
   wire smp_clk;
   wire [3:0] out_d;
   wire out_clk;
-  logic spi_sclk = 1'b0;
-  logic spi_cs_n = 1'b1;
-  logic spi_mosi = 1'b0;
   wire spi_miso;
   wire irq;
-  logic enc_a = 1'b0;
-  logic enc_b = 1'b0;
-  logic enc_z = 1'b0;
-  logic test_mode = 1'b0;
-  logic scan_en = 1'b0;
-  logic [1:0] scan_in = 2'b00;
   wire [1:0] scan_out;
 
   ecd_chip dut (
-    .adc_d(adc_d),
-    .adc_frame(adc_frame),
-    .adc_dclk(adc_dclk),
+    .adc_d(pins.adc_d),
+    .adc_frame(pins.adc_frame),
+    .adc_dclk(pins.adc_dclk),
     .dac_d(dac_d),
     .smp_clk(smp_clk),
     .out_d(out_d),
     .out_clk(out_clk),
-    .spi_sclk(spi_sclk),
-    .spi_cs_n(spi_cs_n),
-    .spi_mosi(spi_mosi),
+    .spi_sclk(pins.spi_sclk),
+    .spi_cs_n(pins.spi_cs_n),
+    .spi_mosi(pins.spi_mosi),
     .spi_miso(spi_miso),
     .irq(irq),
     .clk(clk),
-    .rst_n(rst_n),
-    .enc_a(enc_a),
-    .enc_b(enc_b),
-    .enc_z(enc_z),
-    .test_mode(test_mode),
-    .scan_en(scan_en),
-    .scan_in(scan_in),
+    .rst_n(pins.rst_n),
+    .enc_a(pins.enc_a),
+    .enc_b(pins.enc_b),
+    .enc_z(pins.enc_z),
+    .test_mode(pins.test_mode),
+    .scan_en(pins.scan_en),
+    .scan_in(pins.scan_in),
     .scan_out(scan_out)
   );
+
+  // input drive
+  // Only module-level processes write the pins, because Verilator 5.046 was seen to leave the design's continuous
+  // assignments stale after writes from class methods and forked tasks. Other code sets drive and triggers
+  // drive_inputs. The copy comes before the wait, so a trigger at time zero is not lost.
+  input_pins_t drive = INPUTS_IDLE;
+  event drive_inputs;
+
+  always begin
+    pins = drive;
+    @(drive_inputs);
+  end
 
   real period_ns = 8.5106;
   string test_name = "workload";
   bit verbose = 1'b0;
   longint cycle = 0;
   int errors = 0;
+
+  // core clock, started once the period is read
+  bit clock_on = 1'b0;
+
+  always begin
+    wait (clock_on);
+    #(period_ns / 2.0) clk = ~clk;
+  end
 
   // reporting
 
@@ -185,21 +213,26 @@ module ecd_chip_tb;
   always begin
     @(spi_start);
     spi_in_bits = '0;
-    spi_cs_n = 1'b0;
+    drive.spi_cs_n = 1'b0;
+    -> drive_inputs;
     for (int n = 0; n < spi_bit_count; n++) begin
-      spi_mosi = spi_out_bits[63-n];
+      drive.spi_mosi = spi_out_bits[63-n];
+      -> drive_inputs;
       #(SPI_HALF_NS);
       spi_in_bits[63-n] = spi_miso;
       if (n == 8) spi_count_first = chip_count();
       if (n == 12) spi_sample_time = $realtime;
       if (n == 15) spi_count_last = chip_count();
-      spi_sclk = 1'b1;
+      drive.spi_sclk = 1'b1;
+      -> drive_inputs;
       #(SPI_HALF_NS);
-      spi_sclk = 1'b0;
+      drive.spi_sclk = 1'b0;
+      -> drive_inputs;
     end
     #(SPI_HALF_NS);
-    spi_cs_n = 1'b1;
-    spi_mosi = 1'b0;
+    drive.spi_cs_n = 1'b1;
+    drive.spi_mosi = 1'b0;
+    -> drive_inputs;
     #(SPI_HALF_NS);
     -> spi_done;
   end
@@ -265,7 +298,7 @@ module ecd_chip_tb;
     if (pin_checks_on) begin
       if (scan_out !== 2'b00) fail($sformatf("scan_out is %b in functional use", scan_out));
       if ($isunknown(irq)) fail("irq unknown");
-      if (spi_cs_n && spi_miso !== 1'b0) fail("spi_miso not low while spi_cs_n is high");
+      if (pins.spi_cs_n && spi_miso !== 1'b0) fail("spi_miso not low while spi_cs_n is high");
     end
   end
 
@@ -348,36 +381,46 @@ module ecd_chip_tb;
 
   task automatic send_pair(int coil0, int coil1);
     #((0.5 + adc_phase) * period_ns);
-    adc_d = coil0[13:0];
-    adc_frame = 1'b1;
+    drive.adc_d = coil0[13:0];
+    drive.adc_frame = 1'b1;
+    -> drive_inputs;
     #(0.75 * period_ns);
-    adc_dclk = 1'b1;
+    drive.adc_dclk = 1'b1;
+    -> drive_inputs;
     #(1.5 * period_ns);
-    adc_dclk = 1'b0;
-    adc_d = coil1[13:0];
-    adc_frame = 1'b0;
+    drive.adc_dclk = 1'b0;
+    drive.adc_d = coil1[13:0];
+    drive.adc_frame = 1'b0;
+    -> drive_inputs;
     #(1.5 * period_ns);
-    adc_dclk = 1'b1;
+    drive.adc_dclk = 1'b1;
+    -> drive_inputs;
     #(1.5 * period_ns);
-    adc_dclk = 1'b0;
+    drive.adc_dclk = 1'b0;
+    -> drive_inputs;
     pairs_sent++;
   endtask
 
   task automatic send_two_pairs(int coil0, int coil1);
     #(0.3 * period_ns);
     repeat (2) begin
-      adc_d = coil0[13:0];
-      adc_frame = 1'b1;
+      drive.adc_d = coil0[13:0];
+      drive.adc_frame = 1'b1;
+      -> drive_inputs;
       #(0.4 * period_ns);
-      adc_dclk = 1'b1;
+      drive.adc_dclk = 1'b1;
+      -> drive_inputs;
       #(0.7 * period_ns);
-      adc_dclk = 1'b0;
-      adc_d = coil1[13:0];
-      adc_frame = 1'b0;
+      drive.adc_dclk = 1'b0;
+      drive.adc_d = coil1[13:0];
+      drive.adc_frame = 1'b0;
+      -> drive_inputs;
       #(0.7 * period_ns);
-      adc_dclk = 1'b1;
+      drive.adc_dclk = 1'b1;
+      -> drive_inputs;
       #(0.7 * period_ns);
-      adc_dclk = 1'b0;
+      drive.adc_dclk = 1'b0;
+      -> drive_inputs;
     end
   endtask
 
@@ -457,13 +500,14 @@ module ecd_chip_tb;
   function automatic void drive_encoder();
     logic zab;
     case (model::modulo(enc_position, 4))
-      0: {enc_a, enc_b} = 2'b00;
-      1: {enc_a, enc_b} = 2'b10;
-      2: {enc_a, enc_b} = 2'b11;
-      default: {enc_a, enc_b} = 2'b01;
+      0: {drive.enc_a, drive.enc_b} = 2'b00;
+      1: {drive.enc_a, drive.enc_b} = 2'b10;
+      2: {drive.enc_a, drive.enc_b} = 2'b11;
+      default: {drive.enc_a, drive.enc_b} = 2'b01;
     endcase
-    enc_z = z_spike | (index_window && model::modulo(enc_position, 4096) == model::modulo(index_position, 4096));
-    zab = enc_z & enc_a & enc_b;
+    drive.enc_z = z_spike | (index_window && model::modulo(enc_position, 4096) == model::modulo(index_position, 4096));
+    -> drive_inputs;
+    zab = drive.enc_z & drive.enc_a & drive.enc_b;
     if (zab && !zab_last && tracker_shadow[9]) index_model();
     zab_last = zab;
   endfunction
@@ -733,7 +777,8 @@ module ecd_chip_tb;
   always @(posedge clk) begin
     if (encoder_toggle) begin
       #(0.37 * period_ns);
-      {enc_a, enc_b} = ~{enc_a, enc_b};
+      {drive.enc_a, drive.enc_b} = ~{drive.enc_a, drive.enc_b};
+      -> drive_inputs;
     end
   end
 
@@ -822,7 +867,8 @@ module ecd_chip_tb;
       payload_valid_from = NEVER;
       @(posedge clk);
       #(0.3 * period_ns);
-      rst_n = 1'b0;
+      drive.rst_n = 1'b0;
+      -> drive_inputs;
       in_record = 1'b0;
       out_quiet = 1'b1;
       wait_cycles(2);
@@ -845,7 +891,37 @@ module ecd_chip_tb;
       clear_background();
       @(posedge clk);
       #(0.3 * period_ns);
-      rst_n = 1'b1;
+      drive.rst_n = 1'b1;
+      -> drive_inputs;
+    endtask
+
+    // in chip reset, test_mode hands clk to both forwarded clocks
+    task check_test_clocks();
+      clock_checks_on = 1'b0;
+      slot_checks_on = 1'b0;
+      dac_timing_on = 1'b0;
+      out_timing_on = 1'b0;
+      dac_state = DAC_IDLE;
+      record_monitor_on = 1'b0;
+      @(posedge clk);
+      #(0.3 * period_ns);
+      drive.rst_n = 1'b0;
+      drive.test_mode = 1'b1;
+      -> drive_inputs;
+      repeat (8) begin
+        @(posedge clk);
+        #(0.25 * period_ns);
+        if (smp_clk !== 1'b1 || out_clk !== 1'b1) begin
+          fail($sformatf("smp_clk %b and out_clk %b with clk high in test mode", smp_clk, out_clk));
+        end
+        @(negedge clk);
+        #(0.25 * period_ns);
+        if (smp_clk !== 1'b0 || out_clk !== 1'b0) begin
+          fail($sformatf("smp_clk %b and out_clk %b with clk low in test mode", smp_clk, out_clk));
+        end
+      end
+      drive.test_mode = 1'b0;
+      -> drive_inputs;
     endtask
 
     task monitors_after_reset();
@@ -1299,6 +1375,9 @@ module ecd_chip_tb;
       wait_cycles(2000);
       check_status(REF_VALID | BIN_OVERRUN, 32'hFFFF_FFFF, "bins faster than blocks");
       check_irq("bin overrun with every event enabled");
+
+      // test mode last, because it leaves the chip in reset
+      check_test_clocks();
     endtask
 
     // index and reversal
@@ -1482,9 +1561,7 @@ module ecd_chip_tb;
     void'($value$plusargs("test=%s", test_name));
     verbose = $test$plusargs("verbose");
     reset_shadows();
-    fork
-      forever #(period_ns / 2.0) clk = ~clk;
-    join_none
+    clock_on = 1'b1;
     fork
       begin
         #(period_ns * 420000.0);
