@@ -39,6 +39,7 @@ module ecd_core
   logic [2:0] slot_cycle;
   logic out_strobe;
   logic dp_release;
+  logic checks_on;
 
   // sample path
   logic sample_valid;
@@ -200,10 +201,13 @@ module ecd_core
     .scan_out(unused_frontend_scan_out)
   );
 
+  // checks outside reset and test mode
+  assign checks_on = rst_n & ~test_mode;
+
   // the excitation word and the output nibble change two core cycles ahead of the divided clock edge
   // that takes them, never on that edge
-  assert property (@(posedge clk) exc_valid |-> slot_cycle < 3'd4);
-  assert property (@(posedge clk) $changed(out_nibble) |-> $past(out_strobe) || out_nibble == 4'd0);
+  assert property (@(posedge clk) disable iff (!checks_on) exc_valid |-> slot_cycle < 3'd4);
+  assert property (@(posedge clk) disable iff (!checks_on) $changed(out_nibble) |-> $past(out_strobe) || out_nibble == 4'd0);
 
   ecd_dac_output u_dac_output (
     .clk(clk),

@@ -39,6 +39,9 @@ module ecd_resampler
   logic [15:0]                              revolution_next;
   logic [BIN_BITS-1:0]                      pending_bin;
   logic [15:0]                              pending_revolution;
+  logic [SLOT_BITS-1:0]                     active_fraction;
+  logic [BIN_BITS-1:0]                      active_bin;
+  logic [15:0]                              active_revolution;
   logic [NUM_STREAMS-1:0][IQ_BITS-1:0]      history;
 
   logic                                     valid1;
@@ -83,9 +86,10 @@ module ecd_resampler
 
   // event admission
   // an event in the cycle of stream 0 takes the new block time, so f is 0 and it waits for the next block
+  // an event may wait while the one before it is still collected and computed, so it has its own f and bin
   assign fraction_now = block_start ? '0 : slot_count - block_time;
-  assign accept = bin_event & ~waiting & ~collecting;
   assign block_begins = block_start & waiting;
+  assign accept = bin_event & (~waiting | block_begins);
   assign take_word = iq_valid & (collecting | block_begins);
   assign last_word = take_word & (iq_stream == LAST_STREAM);
 
@@ -110,9 +114,22 @@ module ecd_resampler
         pending_bin <= bin_index;
         pending_revolution <= (bin_index == '0) ? revolution_next : revolution;
       end
-      waiting <= (waiting | accept) & ~block_begins;
+      waiting <= accept | (waiting & ~block_begins);
       collecting <= (collecting | block_begins) & ~last_word;
-      bin_overrun <= bin_event & (waiting | collecting);
+      bin_overrun <= bin_event & ~accept;
+    end
+  end
+
+  // the event whose block is arriving
+  always_ff @(posedge clk or negedge dp_rst_n) begin
+    if (!dp_rst_n) begin
+      active_fraction <= '0;
+      active_bin <= '0;
+      active_revolution <= '0;
+    end else if (block_begins) begin
+      active_fraction <= fraction;
+      active_bin <= pending_bin;
+      active_revolution <= pending_revolution;
     end
   end
 
@@ -168,8 +185,8 @@ module ecd_resampler
     end else if (valid1) begin
       stream2 <= stream1;
       previous2 <= previous1;
-      low2 <= difference1 * $signed({1'b0, fraction[HALF_BITS-1:0]});
-      high2 <= difference1 * $signed({1'b0, fraction[SLOT_BITS-1:HALF_BITS]});
+      low2 <= difference1 * $signed({1'b0, active_fraction[HALF_BITS-1:0]});
+      high2 <= difference1 * $signed({1'b0, active_fraction[SLOT_BITS-1:HALF_BITS]});
     end
   end
 
@@ -227,8 +244,8 @@ module ecd_resampler
     end else begin
       result_valid <= valid3 & last3;
       if (last_word) begin
-        result_bin <= pending_bin;
-        result_revolution <= pending_revolution;
+        result_bin <= active_bin;
+        result_revolution <= active_revolution;
       end
     end
   end

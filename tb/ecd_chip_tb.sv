@@ -1562,6 +1562,19 @@ module ecd_chip_tb;
     verbose = $test$plusargs("verbose");
     reset_shadows();
     clock_on = 1'b1;
+
+    // power-up: the ADC and SPI clocks tick inside the chip reset, so that flip-flops whose clock is otherwise
+    // idle take their asynchronous reset in an edge-driven simulation, as they do by level in silicon
+    repeat (3) begin
+      #(period_ns);
+      drive.adc_dclk = 1'b1;
+      drive.spi_sclk = 1'b1;
+      -> drive_inputs;
+      #(period_ns);
+      drive.adc_dclk = 1'b0;
+      drive.spi_sclk = 1'b0;
+      -> drive_inputs;
+    end
     fork
       begin
         #(period_ns * 420000.0);
