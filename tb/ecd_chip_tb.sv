@@ -858,6 +858,21 @@ module ecd_chip_tb;
       if (model_last_bin != bin) fail($sformatf("last record is for bin %0d, expected bin %0d", model_last_bin, bin));
     endtask
 
+    // the bench's view of the chip after a chip reset
+    function void reset_model();
+      reset_shadows();
+      model_last_bin = 0;
+      model_revolution = 0;
+      model_direction = 1'b0;
+      expect_ref_valid = 1'b0;
+      index_seen = 1'b0;
+      mismatch_run = 0;
+      zab_last = 1'b0;
+      count_offset = -enc_position;
+      compute_model();
+      clear_background();
+    endfunction
+
     task apply_chip_reset(int low_cycles);
       clock_checks_on = 1'b0;
       slot_checks_on = 1'b0;
@@ -878,17 +893,7 @@ module ecd_chip_tb;
         if (dac_d !== '0 || out_d !== '0 || irq !== 1'b0) fail("outputs not cleared in chip reset");
       end
       wait_cycles(low_cycles - 2);
-      reset_shadows();
-      model_last_bin = 0;
-      model_revolution = 0;
-      model_direction = 1'b0;
-      expect_ref_valid = 1'b0;
-      index_seen = 1'b0;
-      mismatch_run = 0;
-      zab_last = 1'b0;
-      count_offset = -enc_position;
-      compute_model();
-      clear_background();
+      reset_model();
       @(posedge clk);
       #(0.3 * period_ns);
       drive.rst_n = 1'b1;
@@ -922,6 +927,78 @@ module ecd_chip_tb;
       end
       drive.test_mode = 1'b0;
       -> drive_inputs;
+    endtask
+
+    // In test mode the pad reset reaches every register directly, so even a pulse with no clock edge inside it must
+    // clear STATUS. The pulse is placed in the cycle in which an index mismatch is on its way to STATUS, found first
+    // from the interrupt of the same mismatch in functional mode.
+    task check_short_reset();
+      int delay = 0;
+
+      // cycles from the index at the pad to irq
+      spi_write(REG_IRQ_ENABLE, INDEX_MISMATCH);
+      clear_status();
+      check_irq("enabling INDEX_MISMATCH alone");
+      @(posedge clk);
+      #(0.37 * period_ns);
+      z_spike = 1'b1;
+      drive_encoder();
+      while (delay < 20) begin
+        @(posedge clk);
+        delay++;
+        #(0.1 * period_ns);
+        if (irq === 1'b1) break;
+      end
+      z_spike = 1'b0;
+      drive_encoder();
+      if (irq !== 1'b1 || delay < 3) fail($sformatf("bench: irq %b %0d cycles after an index mismatch", irq, delay));
+      check_status(REF_VALID | INDEX_MISMATCH, 32'hFFFF_FFFF, "an index mismatch");
+      clear_status();
+
+      // quiet inputs and monitors, then test mode
+      adc_enable = 1'b0;
+      wait_cycles(12);
+      clock_checks_on = 1'b0;
+      slot_checks_on = 1'b0;
+      dac_timing_on = 1'b0;
+      out_timing_on = 1'b0;
+      dac_state = DAC_IDLE;
+      record_monitor_on = 1'b0;
+      pin_checks_on = 1'b0;
+      @(posedge clk);
+      #(0.7 * period_ns);
+      drive.test_mode = 1'b1;
+      -> drive_inputs;
+      wait_cycles(20);
+
+      // the same mismatch, and a reset pulse between the two clock edges that take it to STATUS
+      @(posedge clk);
+      #(0.37 * period_ns);
+      z_spike = 1'b1;
+      drive_encoder();
+      repeat (delay - 2) @(posedge clk);
+      #(0.2 * period_ns);
+      z_spike = 1'b0;
+      drive_encoder();
+      #(0.1 * period_ns);
+      drive.rst_n = 1'b0;
+      -> drive_inputs;
+      #(0.4 * period_ns);
+      drive.rst_n = 1'b1;
+      -> drive_inputs;
+      reset_model();
+      wait_cycles(20);
+      @(posedge clk);
+      #(0.7 * period_ns);
+      drive.test_mode = 1'b0;
+      -> drive_inputs;
+      wait_cycles(12);
+      monitors_after_reset();
+      wait_cycles(1000);
+      check_status('0, 32'hFFFF_FFFF, "a reset pulse in test mode, shorter than a clock cycle, after an index mismatch");
+      check_read(REG_TRACKER, 32'h0000_02E6, 32'hFFFF_FFFF, "a reset pulse in test mode");
+      check_read(REG_IRQ_ENABLE, 32'h0, 32'hFFFF_FFFF, "a reset pulse in test mode");
+      check_position("a reset pulse in test mode");
     endtask
 
     task monitors_after_reset();
@@ -1228,6 +1305,23 @@ module ecd_chip_tb;
       if (timing_after[10:8] != timing[10:8]) begin
         fail($sformatf("ARRIVAL_CYCLE %0d after the chip reset, %0d before", timing_after[10:8], timing[10:8]));
       end
+
+      // chip resets between two ADC pairs, with the ADC idle until the registers are read
+      // No adc_dclk edge comes inside these resets, so the ADC side must take the chip reset without one. The last
+      // two see traffic that differs by one pair, so that the FIFO write pointer to be cleared is nonzero in one.
+      for (int traffic = 0; traffic < 3; traffic++) begin
+        adc_enable = 1'b1;
+        wait_cycles(600 + 6 * traffic);
+        @(posedge smp_clk);
+        wait_cycles(4);
+        adc_enable = 1'b0;
+        apply_chip_reset(20);
+        monitors_after_reset();
+        wait_cycles(1000);
+        check_status('0, 32'hFFFF_FFFF, "a chip reset between ADC pairs, with the ADC idle since");
+        check_read(REG_ADC_TIMING, 32'h3, 32'hFFFF_FFFF, "a chip reset between ADC pairs, with the ADC idle since");
+      end
+      adc_enable = 1'b1;
     endtask
 
     // register traffic
@@ -1375,6 +1469,8 @@ module ecd_chip_tb;
       wait_cycles(2000);
       check_status(REF_VALID | BIN_OVERRUN, 32'hFFFF_FFFF, "bins faster than blocks");
       check_irq("bin overrun with every event enabled");
+
+      check_short_reset();
 
       // test mode last, because it leaves the chip in reset
       check_test_clocks();
