@@ -460,10 +460,12 @@ Frontend partition ports
      - read data
    * - ``exc_valid``, ``exc_data[13:0]``
      - out
-     - the slot's excitation word, once per slot
+     - the slot's excitation word, once per slot; ``exc_data`` holds between strobes and is 0 after the
+       datapath reset
    * - ``iq_valid``, ``iq_stream[3:0]``, ``iq_data[31:0]``
      - out
-     - one rotated CIC output per strobe
+     - one rotated CIC output per strobe; ``iq_data`` holds between strobes and is 0 after the datapath
+       reset
    * - ``test_mode``, ``scan_en``, ``scan_in[1:0]``, ``scan_out[1:0]``
      - in, out
      - test controls and two scan segments

@@ -45,3 +45,11 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and the chain segments are added in the layout, and functional mode holds scan_en low"
+
+# the partition's own testbench, with random tone words, samples and references that the chip's testbench cannot
+# predict through the whole chip
+[[extra_bench]]
+top = "ecd_frontend_tb"
+files = ["model/ecd_model_pkg.sv", "tb/ecd_frontend_tb.sv"]
+plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=saturation +seed=3", "+test=resets +seed=4",
+            "+test=registers +seed=5"]
