@@ -25,6 +25,7 @@
     "rtl/ecd_reset_bypass.sv",
     "rtl/ecd_reset_sync.sv",
     "rtl/ecd_rotation.sv",
+    "rtl/ecd_scan_gate.sv",
     "rtl/ecd_sine_cosine.sv",
     "rtl/ecd_sine_table.sv",
     "rtl/ecd_spi_slave.sv",

@@ -50,6 +50,7 @@
       "rtl/ecd_resampler.sv",
       "rtl/ecd_reset_bypass.sv",
       "rtl/ecd_reset_sync.sv",
+      "rtl/ecd_scan_gate.sv",
       "rtl/ecd_spi_slave.sv",
       "rtl/ecd_sram_512x64.sv",
       "rtl/ecd_sync.sv",

@@ -231,3 +231,46 @@ background word of a bin once for the residuals and once more for the update, so
 comparison, one flag and one write-enable gate. Zero will mean disabled, the field will reset to zero, and it
 will return to zero at every background clear and datapath reset, so that a background always starts to
 learn with the threshold off and the host sets a threshold only once the background has settled.
+
+Floorplan
+---------
+
+The die is square, and the data flows from west to east across it. The starting utilization is the
+standard-cell area of both levels after the scan swap plus the 12 SRAMs, over the chip's core area, at
+the floorplan: (337,540 + 487,760 + 1,801,229) um2 at 53% gives a core of 2,226 um a side. The row of
+blocks across the core needs 40 um (west channel) + 415.68 um (partition) + 70 um (channel) + 2 x
+784.48 um (two SRAM columns) + 100 um (channel between the columns) + 30 um (east strip) = 2,224.6 um,
+so the utilization sets the core. Each side adds 70 um of seal ring, 70 um of bond pad, 180 um of pad
+and 80 um for the core ring and the pad wires, 400 um in all.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size or place (um)
+   * - die
+     - 3,027 x 3,027
+   * - core
+     - 2,226.24 x 2,222.64 at (400.32, 400.68)
+   * - frontend partition
+     - 415.68 x 2,018.52, 60% at the start, running the height of the west strip
+   * - south-west block
+     - under the partition: tracker, reset synchronizers, clock root, next to the ``clk`` pad
+   * - SRAM columns
+     - inner column A and far column B, 784.48 wide, 100 apart, each three facing pairs around a band
+   * - bands
+     - band 1 (south): background memories of tones 0 and 1 and the notch; band 2: background memories of
+       tones 2 and 3; band 3 (north): the output grid and the framer
+
+In each facing pair the lower macro is mirrored with its pins up and the upper one unmirrored with its
+pins down, and every wrapper register sits in the band at its macro's pins. Halos of 10 um keep standard
+cells off macro edges, and no macro is rotated. Metal5 is the only signal layer over a macro and runs
+east to west, so a row of macros is a wall to north-south routes: the channel between the columns and the
+strip east of column B carry every route between bands. The ADC capture registers sit in the west
+channel at their pads, the DAC registers in the north channel.
+
+Signals route on Metal1 to Metal5 at both levels. The chip's grid uses Metal5, TopMetal1 and TopMetal2 over
+the Metal1 rails, with Metal5 straps crossing each SRAM's Metal4 supply pins, and a ring fed from the
+supply pads. The partition carries Metal1 rails, Metal5 straps and TopMetal1 straps, which are its supply
+pins, and the chip joins them from TopMetal2. The 3% static drop per rail is shared as 2% at the top
+and 1% in the partition.

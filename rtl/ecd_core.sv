@@ -157,7 +157,14 @@ module ecd_core
   assign out_clk = out_div_clk;
 
   // scan chains are stitched in the layout
-  assign scan_out = 2'b00;
+  // scan outputs stay low outside test mode; the layout joins each chain's last flip-flop to its gate
+  for (genvar i = 0; i < 2; i++) begin : gen_scan_gate
+    ecd_scan_gate u_gate (
+      .chain_end(1'b0),
+      .test_mode(test_mode),
+      .scan_out(scan_out[i])
+    );
+  end
 
   ecd_adc_capture u_adc_capture (
     .adc_clk(adc_clk),

@@ -53,3 +53,9 @@ top = "ecd_frontend_tb"
 files = ["model/ecd_model_pkg.sv", "tb/ecd_frontend_tb.sv"]
 plusargs = ["+test=random +seed=1", "+test=random +seed=2", "+test=saturation +seed=3", "+test=resets +seed=4",
             "+test=registers +seed=5"]
+
+# the partition's port list follows the plan's, and no logic inside it switches on test mode
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "declared so that the partition's ports match the plan; the frontend holds no memory or clock mux for test mode to act on"
