@@ -117,7 +117,7 @@ check-utilization: $(CHECK_START_DEF_chip) $(CHECK_START_DEF_frontend) $(CHECK_D
 CHECK_SCAN_REPORTS ?= $(BUILD_DIR)/frontend/scan_chains.rpt $(BUILD_DIR)/chip/scan_chains.rpt
 CHECK_SRAM_MODELS ?= $(addprefix $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog/,$(CHECK_SRAM).v \
   RM_IHPSG13_1P_core_behavioral_bm_bist.v)
-CHECK_SCAN_MODELS = $(CELL_MODELS) $(PAD_MODELS) tb/cells/sg13g2_slgcp_1.v $(CHECK_SRAM_MODELS)
+CHECK_SCAN_MODELS = $(CELL_MODELS) $(PAD_MODELS) tb/cells/sg13g2_slgcp_1.v tb/cells/bondpad_70x70.v $(CHECK_SRAM_MODELS)
 check-scan-shift: $(CHECK_NETLIST_chip) $(CHECK_NETLIST_frontend) $(CHECK_SCAN_MODELS) $(CHECK_SCAN_REPORTS) tb/ecd_chip_scan_tb.sv
 	@mkdir -p $(CHECKS_DIR)/scan
 	@$(VERILATOR) --binary --timing -j $(CHECK_THREADS) --x-initial unique --x-assign unique -DFUNCTIONAL \
