@@ -13,33 +13,37 @@ SDC_frontend ?= constraints/frontend_flow.sdc
 SDC_chip ?= constraints/chip_flow.sdc
 
 FLOW_LEVELS := frontend chip
-FLOW_STAGES := floorplan place cts route
+FLOW_STAGES := floorplan place cts route final
 FLOW_COMMON := $(addprefix $(FLOW_DIR)/lib/,read.tcl save.tcl)
 FLOW_SCRIPTS_floorplan := $(addprefix $(FLOW_DIR)/lib/,floorplan.tcl tracks.tcl scan_objects.tcl scan_swap.tcl)
 FLOW_SCRIPTS_place := $(addprefix $(FLOW_DIR)/lib/,place.tcl scan_objects.tcl scan_stitch.tcl)
 FLOW_SCRIPTS_cts := $(FLOW_DIR)/lib/cts.tcl
-FLOW_SCRIPTS_route := $(FLOW_DIR)/lib/route.tcl
+FLOW_SCRIPTS_route := $(addprefix $(FLOW_DIR)/lib/,route.tcl partition_diodes.tcl)
+FLOW_SCRIPTS_final := $(addprefix $(FLOW_DIR)/lib/,final.tcl report.tcl clock_report.tcl)
 FLOW_LEVEL_floorplan := floorplan.tcl
 FLOW_LEVEL_cts := clock.tcl
 FLOW_PREVIOUS_place := floorplan
 FLOW_PREVIOUS_cts := place
 FLOW_PREVIOUS_route := cts
+FLOW_PREVIOUS_final := route
 FLOW_TREE_BUILT_route := 1
+FLOW_TREE_BUILT_final := 1
 
 SRAM := RM_IHPSG13_1P_512x64_c2_bm_bist
 SRAM_VIEWS := $(addprefix $(BUILD_DIR)/flow/views/$(SRAM)_,slow_1p08V_125C.lib fast_1p32V_m55C.lib)
-FRONTEND_ABSTRACT_STAGE ?= cts
-FRONTEND_VIEWS := $(addprefix $(BUILD_DIR)/frontend/abstract/ecd_frontend,.lef _slow.lib _fast.lib)
-FLOW_EXTRA_chip := $(SRAM_VIEWS) $(FRONTEND_VIEWS)
+FRONTEND_VIEWS := $(addprefix $(BUILD_DIR)/frontend/abstract/ecd_frontend,.lef _slow.lib _typ.lib _fast.lib)
+FRONTEND_CLOCK := $(BUILD_DIR)/frontend/final/clock.tcl
+FLOW_EXTRA_chip := $(SRAM_VIEWS) $(FRONTEND_VIEWS) $(FRONTEND_CLOCK)
 FLOW_EXTRA_chip_floorplan := $(BUILD_DIR)/frontend/figures.tcl
 
-.PHONY: flow-place flow-cts flow-route flow-pictures flow-check flow-clean
+.PHONY: flow flow-place flow-cts flow-route flow-pictures flow-check flow-clean
+flow: flow-gds flow-pictures flow-check
 flow-place flow-cts flow-route: flow-%: $(BUILD_DIR)/frontend/%.odb $(BUILD_DIR)/chip/%.odb
-flow-pictures: $(BUILD_DIR)/frontend/place.png $(BUILD_DIR)/chip/place.png
+flow-pictures: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/place.png $(BUILD_DIR)/$(level)/final.png)
 flow-check: $(foreach level,$(FLOW_LEVELS),$(BUILD_DIR)/$(level)/place.checks.rpt $(BUILD_DIR)/$(level)/check_floorplan.rpt)
 
 flow-clean:
-	rm -rf $(BUILD_DIR)/flow/views $(BUILD_DIR)/frontend/abstract
+	rm -rf $(BUILD_DIR)/flow/views $(BUILD_DIR)/frontend/abstract $(BUILD_DIR)/frontend/final $(BUILD_DIR)/chip/final
 	rm -f $(foreach level,$(FLOW_LEVELS),$(addprefix $(BUILD_DIR)/$(level)/,*.odb *.def *.key* *.log *.rpt *.png figures.tcl times.txt))
 
 FORCE:
@@ -52,7 +56,7 @@ define flow_stage
 $(BUILD_DIR)/$(1)/$(2).key: FORCE | $(if $(FLOW_PREVIOUS_$(2)),$(BUILD_DIR)/$(1)/$(FLOW_PREVIOUS_$(2)).odb,$(NETLIST_$(1))) \
     $(FLOW_EXTRA_$(1)) $(FLOW_EXTRA_$(1)_$(2))
 	@mkdir -p $$(@D)
-	@awk -v stage=$(2) '/^# (floorplan|scan|place|cts|route)$$$$/ { section = $$$$2 } \
+	@awk -v stage=$(2) '/^# (floorplan|scan|place|cts|route|final)$$$$/ { section = $$$$2 } \
 	  section == "" || section == stage || (section == "scan" && stage ~ /floorplan|place/)' \
 	  $(FLOW_DIR)/$(1)/setup.tcl > $$@.settings
 	@sha256sum $(FLOW_COMMON) $(FLOW_SCRIPTS_$(2)) $$@.settings \
@@ -84,25 +88,66 @@ $(BUILD_DIR)/$(1)/$(2).checks.rpt: $(BUILD_DIR)/$(1)/$(2).odb $(FLOW_DIR)/lib/ch
 endef
 $(foreach level,$(FLOW_LEVELS),$(foreach stage,$(FLOW_STAGES),$(eval $(call flow_stage,$(level),$(stage)))))
 
-# frontend views for the chip, one corner a session
-$(BUILD_DIR)/frontend/abstract.key: FORCE | $(BUILD_DIR)/frontend/$(FRONTEND_ABSTRACT_STAGE).odb
+# frontend views for the chip from the routed block, one corner a session
+$(BUILD_DIR)/frontend/abstract.key: FORCE | $(BUILD_DIR)/frontend/final.odb
 	@mkdir -p $(@D)
 	@sha256sum $(FLOW_DIR)/lib/abstract.tcl $(FLOW_COMMON) $(FLOW_DIR)/frontend/setup.tcl $(SDC_frontend) \
-	    $(BUILD_DIR)/frontend/$(FRONTEND_ABSTRACT_STAGE).def > $@.files
+	    $(BUILD_DIR)/frontend/final/ecd_frontend.def > $@.files
 	@{ sed 's/ .*//' $@.files; echo "$(PLATFORM_DIR)"; } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "frontend abstract: inputs changed"; fi
 
 $(FRONTEND_VIEWS) &: $(BUILD_DIR)/frontend/abstract.key
 	@mkdir -p $(BUILD_DIR)/frontend/abstract
-	@for corner in fast slow; do \
+	@for corner in fast typ slow; do \
 	  LEVEL=frontend STAGE=abstract VIEW_CORNER=$$corner FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) \
 	  RESULTS=$(BUILD_DIR)/frontend PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE=$(SDC_frontend) \
-	  STAGE_INPUT=$(BUILD_DIR)/frontend/$(FRONTEND_ABSTRACT_STAGE).odb \
-	  CLOCK_TREE_BUILT=$(if $(filter cts route,$(FRONTEND_ABSTRACT_STAGE)),1,0) \
+	  STAGE_INPUT=$(BUILD_DIR)/frontend/final.odb CLOCK_TREE_BUILT=1 \
 	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(FLOW_DIR)/lib/abstract.tcl \
 	    > $(BUILD_DIR)/frontend/abstract_$$corner.log 2>&1 \
 	    || { echo "frontend abstract: failed, see $(BUILD_DIR)/frontend/abstract_$$corner.log"; exit 1; }; \
 	done
+
+$(FRONTEND_CLOCK): $(BUILD_DIR)/frontend/final.odb
+	@test -f $@
+
+# GDS: drawn views of the cells, pads, SRAM and partition under the routed
+# DEF; the chip adds metal fill and the seal ring
+KLAYOUT ?= klayout
+KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
+LEFS_frontend := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef)
+LEFS_chip := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
+  $(SRAM).lef) $(BUILD_DIR)/frontend/abstract/ecd_frontend.lef
+GDS_frontend := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds)
+GDS_chip := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds $(SRAM).gds) \
+  $(BUILD_DIR)/frontend/final/ecd_frontend.gds
+
+.PHONY: flow-final flow-gds
+flow-final: $(BUILD_DIR)/frontend/final.odb $(BUILD_DIR)/chip/final.odb
+flow-gds: $(BUILD_DIR)/frontend/final/ecd_frontend.gds $(BUILD_DIR)/chip/final/ecd_chip.gds
+
+define flow_stream
+$(BUILD_DIR)/$(1)/final/$(2).stream.gds: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/lib/stream.py $(GDS_$(1))
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/stream.py -rd def=$(BUILD_DIR)/$(1)/final/$(2).def \
+	  -rd lefs="$(LEFS_$(1))" -rd gds="$(GDS_$(1))" -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
+	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd out=$$@ > $(BUILD_DIR)/$(1)/stream.log 2>&1 \
+	  || { tail -n 3 $(BUILD_DIR)/$(1)/stream.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call flow_stream,frontend,ecd_frontend))
+$(eval $(call flow_stream,chip,ecd_chip))
+
+$(BUILD_DIR)/frontend/final/ecd_frontend.gds: $(BUILD_DIR)/frontend/final/ecd_frontend.stream.gds
+	cp $< $@
+
+$(BUILD_DIR)/chip/final/ecd_chip.fill.gds: $(BUILD_DIR)/chip/final/ecd_chip.stream.gds $(FLOW_DIR)/lib/fill.py
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/fill.py -rd input=$< -rd out=$@ -rd seal_ring=70 \
+	  > $(BUILD_DIR)/chip/fill.log 2>&1 || { tail -n 3 $(BUILD_DIR)/chip/fill.log; rm -f $@; exit 1; }
+
+$(BUILD_DIR)/chip/final/ecd_chip.gds: $(BUILD_DIR)/chip/final/ecd_chip.fill.gds
+	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000.0 }' $(BUILD_DIR)/chip/final/ecd_chip.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	$(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
+	  -rd width=$$size -rd height=$$size > $(BUILD_DIR)/chip/sealring.log 2>&1 \
+	  || { tail -n 3 $(BUILD_DIR)/chip/sealring.log; rm -f $@; exit 1; }
 
 $(BUILD_DIR)/frontend/figures.tcl: $(BUILD_DIR)/frontend/floorplan.odb
 	@test -f $@
@@ -115,9 +160,15 @@ $(BUILD_DIR)/flow/views/$(SRAM)_%.lib: $(PLATFORM_DIR)/lib/$(SRAM)_%.lib
 	grep -q 'max_capacitance  : "0.064"' $@ || { rm -f $@; exit 1; }
 
 # pictures and floorplan checks read the DEF in a plain OpenROAD session
+picture_resolution_frontend_place := 1.5
+picture_resolution_frontend_final := 3.0
+picture_resolution_chip_place := 3.0
+picture_resolution_chip_final := 4.0
+picture_def = $(if $(filter %/final,$(1)),$(BUILD_DIR)/$(1)/$(if $(filter chip/%,$(1)),ecd_chip,ecd_frontend).def,$(BUILD_DIR)/$(1).def)
 $(BUILD_DIR)/%.png: $(BUILD_DIR)/%.odb $(FLOW_DIR)/lib/picture.tcl
 	@LEVEL=$(*D) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE= \
-	DEF_FILE=$(BUILD_DIR)/$*.def IMAGE=$@ IMAGE_RESOLUTION=$(if $(filter chip/%,$*),3.0,1.5) \
+	DEF_FILE=$(call picture_def,$*) IMAGE=$@ IMAGE_RESOLUTION=$(picture_resolution_$(subst /,_,$*)) \
+	IMAGE_WIRES=$(if $(filter %/final,$*),1,0) \
 	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(FLOW_DIR)/lib/picture.tcl \
 	  > $(BUILD_DIR)/$*.picture.log 2>&1 || { tail -n 3 $(BUILD_DIR)/$*.picture.log; exit 1; }
 

@@ -53,3 +53,48 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - about 2,000 gcell edges over adjusted capacity
      - not routed
      - 403,423
+   * - 03
+     - frontend
+     - global route
+     - +0.64
+     - 0
+     - +0.061
+     - 3 gcell edges over adjusted capacity, none over free tracks
+     - not routed
+     - 547,664
+   * - 03
+     - chip
+     - global route
+     - +0.34
+     - 0
+     - +0.078
+     - 15 gcell edges over adjusted capacity, none over free tracks
+     - not routed
+     - 453,798
+   * - 04
+     - chip
+     - detailed route
+     - -0.30 (flow), +0.35 (sign-off)
+     - -5.4 (flow), 0 (sign-off)
+     - +0.128 (flow), +0.113 (sign-off)
+     - 15 gcell edges over adjusted capacity, none over free tracks
+     - 0
+     - 458,800
+   * - 05
+     - frontend
+     - GDS, views
+     - +0.75 (flow), +0.74 (sign-off)
+     - 0
+     - +0.048 (flow), +0.038 (sign-off)
+     - 1 gcell edge over adjusted capacity, none over free tracks
+     - 0
+     - 548,230
+   * - 05
+     - chip
+     - GDS with fill and seal ring
+     - -0.30 (flow), -0.197 (sign-off, datapath reset)
+     - -0.83 (flow), -2.47 (sign-off)
+     - +0.108 (flow), +0.096 (sign-off)
+     - 654 gcell edges over adjusted capacity, none over free tracks
+     - 0
+     - 455,790

@@ -105,6 +105,47 @@ if {[llength $macros] == 0} {
   result 1 "no macros at this level"
 }
 
+# regions apart from each other, and each group's cells inside its region
+set boundaries {}
+foreach region [$block getRegions] {
+  foreach box [$region getBoundaries] {
+    lappend boundaries [list [$region getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+set overlaps 0
+foreach first $boundaries {
+  foreach second $boundaries {
+    lassign $first name_a ax1 ay1 ax2 ay2
+    lassign $second name_b bx1 by1 bx2 by2
+    if {$name_a < $name_b && $ax1 < $bx2 && $bx1 < $ax2 && $ay1 < $by2 && $by1 < $ay2} {
+      incr overlaps
+      puts $report "  regions overlap: $name_a $name_b"
+    }
+  }
+}
+result [expr {$overlaps == 0}] "[llength $boundaries] region boxes, none overlapping: $overlaps overlaps"
+set outside 0
+foreach group [$block getGroups] {
+  set region [$group getRegion]
+  if {$region eq "NULL"} {
+    continue
+  }
+  foreach inst [$group getInsts] {
+    set cell_box [$inst getBBox]
+    set inside 0
+    foreach box [$region getBoundaries] {
+      if {[$cell_box xMin] >= [$box xMin] && [$cell_box xMax] <= [$box xMax]
+          && [$cell_box yMin] >= [$box yMin] && [$cell_box yMax] <= [$box yMax]} {
+        set inside 1
+      }
+    }
+    if {!$inside} {
+      incr outside
+    }
+  }
+}
+result [expr {$outside == 0}] "every grouped cell inside its region: $outside are not"
+
 # sides of pins or pads
 proc side_of {box} {
   set die [$::block getDieArea]
@@ -203,6 +244,13 @@ proc chain_start {spec} {
     master {
       foreach inst $::macros {
         if {[[$inst getMaster] getName] eq $name} {
+          return [[$inst findITerm $pin] getNet]
+        }
+      }
+    }
+    inst {
+      foreach inst [$::block getInsts] {
+        if {[string map {\\ {}} [$inst getName]] eq $name} {
           return [[$inst findITerm $pin] getNet]
         }
       }

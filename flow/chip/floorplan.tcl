@@ -27,8 +27,13 @@ set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}
 set frontend_width [expr {[[$frontend getMaster] getWidth] / double($dbu)}]
 set frontend_height [expr {[[$frontend getMaster] getHeight] / double($dbu)}]
 
-# core at the starting utilization, flat over both levels, widened if the
-# partition, the channels and the two SRAM columns don't fit side by side
+# Starting utilization is the standard-cell area of both levels after the scan
+# swap plus the 12 SRAMs, over the core, here at the floorplan. At 53% that is
+# (337,540 + 487,760 + 1,801,229) um2 / 0.53, a core of 2,226.1 um, and the row
+# across it needs 40 + 415.68 + 70 + 2 x 784.48 + 100 + 30 = 2,224.6 um. The die
+# adds 70 (seal ring) + 70 (bond pad) + 180 (pad) + 80 (core ring and pad
+# wires) = 400 um a side: 3,027 um square, with a core of 2,226.24 x 2,222.64 um
+# at (400.32, 400.68) on the site and row grid.
 set core_side [expr {sqrt(($cell_area + $FRONTEND_CELL_AREA + $macro_area) / ($CORE_UTILIZATION / 100.0))}]
 set fit_side [expr {$WEST_CHANNEL + $frontend_width + $FRONTEND_CHANNEL + 2 * $sram_width + $COLUMN_CHANNEL + $EAST_STRIP}]
 puts [format "floorplan: top cells %.0f um2, partition cells %.0f um2, SRAMs %.0f um2" \
@@ -108,6 +113,27 @@ connect_by_abutment
 set pad_cells [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 place_bondpad -bond bondpad_70x70 $pad_cells -offset [list 5.0 -$BOND_PAD]
 remove_io_rows
+
+# Signal ports sit on the bond pads' Metal5, the highest signal layer, as a
+# small square at the centre: the extraction counts a port's whole shape as
+# wire on the pad's net. The supply ports keep the pads' TopMetal2.
+set port_layer [[ord::get_db_tech] findLayer $MAX_ROUTING_LAYER]
+set port_half [expr {round($PORT_SIZE * $dbu / 2)}]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL"} {
+    continue
+  }
+  foreach bpin [$bterm getBPins] {
+    set box [$bpin getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    odb::dbBPin_destroy $bpin
+    set pin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $pin $port_layer [expr {$x - $port_half}] [expr {$y - $port_half}] \
+      [expr {$x + $port_half}] [expr {$y + $port_half}]
+    $pin setPlacementStatus FIRM
+  }
+}
 
 # partition up the west strip, its top a channel's width below the core
 set frontend_x [expr {$core_x + ceil($WEST_CHANNEL / $site_width) * $site_width}]
@@ -253,7 +279,7 @@ proc place_group {name area keep anchor patterns} {
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
   set members [dict create]
   foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed]} {
+    if {[[$inst getMaster] getType] ne "CORE" || [$inst isFixed] || [$inst getGroup] ne "NULL"} {
       continue
     }
     set plain [string map {\\ {}} [$inst getName]]
@@ -266,7 +292,7 @@ proc place_group {name area keep anchor patterns} {
   }
   if {[dict size $members] == 0} {
     puts "floorplan: no cells for group $name"
-    return
+    return {}
   }
 
   # logic whose every load is in the group joins it
@@ -282,7 +308,7 @@ proc place_group {name area keep anchor patterns} {
       foreach driver [$net getITerms] {
         set candidate [$driver getInst]
         if {![$driver isOutputSignal] || [dict exists $members $candidate] || [sequential $candidate]
-            || [[$candidate getMaster] getType] ne "CORE" || [$candidate isFixed]} {
+            || [[$candidate getMaster] getType] ne "CORE" || [$candidate isFixed] || [$candidate getGroup] ne "NULL"} {
           continue
         }
         set inside 1
@@ -335,27 +361,35 @@ proc place_group {name area keep anchor patterns} {
   }
   puts [format "floorplan: group %s, %d cells, %.0f um2 in (%.1f %.1f) (%.1f %.1f)" \
     $name [dict size $members] $cell_area $x1 $y1 $x2 $y2]
+  return [list $x1 $y1 $x2 $y2]
 }
 
-set areas [dict create sw_block [list $core_x $core_y $strip_right [expr {$frontend_y - $MACRO_HALO}]]]
+# each SRAM's read register and controls along its pins; the unit groups of
+# the bands take what lies between these strips, since regions must not overlap
 foreach band {0 1 2} {
-  dict set areas band[expr {$band + 1}] [list $column_a [expr {$band_bottom($band) + $MACRO_HALO}] \
-    $column_b_right [expr {$band_top($band) - $MACRO_HALO}]]
-}
-foreach {unit keep anchor patterns} $UNIT_GROUPS {
-  place_group $unit [dict get $areas $unit] $keep $anchor $patterns
-}
-
-# each SRAM's read register and controls along its pins
-foreach band {0 1 2} {
+  set strip_low($band) [expr {$band_bottom($band) + $MACRO_HALO}]
+  set strip_high($band) [expr {$band_top($band) - $MACRO_HALO}]
   foreach macro $band_macros($band) {
     lassign $macro inst x orientation
     set area [list $x [expr {$band_bottom($band) + $MACRO_HALO}] [expr {$x + $sram_width}] \
       [expr {$band_top($band) - $MACRO_HALO}]]
     set prefix [string map {\\ {} u_macro {}} [$inst getName]]
-    place_group [string map {. _ [ _ ] _} ${prefix}pins] $area width [expr {$orientation eq "MX" ? "low" : "high"}] \
-      [list "[string map {[ \\[ ] \\]} $prefix]*"]
+    set strip [place_group [string map {. _ [ _ ] _} ${prefix}pins] $area width \
+      [expr {$orientation eq "MX" ? "low" : "high"}] [list "[string map {[ \\[ ] \\]} $prefix]*"]]
+    if {$orientation eq "MX"} {
+      set strip_low($band) [expr {max($strip_low($band), [lindex $strip 3] + $row_height)}]
+    } else {
+      set strip_high($band) [expr {min($strip_high($band), [lindex $strip 1] - $row_height)}]
+    }
   }
+}
+
+set areas [dict create sw_block [list $core_x $core_y $strip_right [expr {$frontend_y - $MACRO_HALO}]]]
+foreach band {0 1 2} {
+  dict set areas band[expr {$band + 1}] [list $column_a $strip_low($band) $column_b_right $strip_high($band)]
+}
+foreach {unit keep anchor patterns} $UNIT_GROUPS {
+  place_group $unit [dict get $areas $unit] $keep $anchor $patterns
 }
 
 # the channels beside the columns carry routes between bands, so cells there stay sparse
@@ -376,7 +410,9 @@ add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+# two via columns a rail: full stacks under each strap would close Metal2 to
+# Metal4 across their width in every row, and the channels need those tracks
+add_pdn_connect -grid core -layers {Metal1 TopMetal1} -max_columns 2
 add_pdn_connect -grid core -layers {TopMetal1 TopMetal2}
 
 # SRAMs: Metal5 straps across their Metal4 supply pins

@@ -30,6 +30,12 @@ set DONT_USE_CELLS {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg
 # timing
 set SETUP_SLACK_MARGIN 0.0
 set MAX_TRANSITION 0.75
+set CLOCK_PORT clk
+
+# the partition, its diodes and its own spread of clock arrivals
+set PARTITION_MASTER ecd_frontend
+set PARTITION_DIODE sg13g2_antennanp
+source $::env(BUILD_DIR)/frontend/final/clock.tcl
 
 # layers
 set MIN_ROUTING_LAYER Metal2
@@ -45,17 +51,20 @@ set SEAL_RING 70
 set BOND_PAD 70
 set PAD_DEPTH 180
 set CORE_RING_SPACE 80
+set PORT_SIZE 10.0
 
 set MACRO_HALO 10
 
 # channels: routes between the bands can only cross the SRAM rows beside the
-# partition, between the columns and east of them, and about 420 nets cross the
-# lower row (the notch's read and write words), so those three are 40, 100 and 40 wide
-set WEST_CHANNEL 60
-set NORTH_CHANNEL 150
-set FRONTEND_CHANNEL 40
+# partition, between the columns and east of them, and about 410 nets cross the
+# lower row (the notch's read and write words), so those three are 70, 100 and 30
+# wide. The west channel holds only the ADC registers and FIFO, whose words enter
+# the partition's west side, and the north channel one row of DAC registers.
+set WEST_CHANNEL 40
+set NORTH_CHANNEL 70
+set FRONTEND_CHANNEL 70
 set COLUMN_CHANNEL 100
-set EAST_STRIP 40
+set EAST_STRIP 30
 set PAIR_GAP [expr {2 * $MACRO_HALO}]
 
 # registers at the pads of these ports, in the channel of that side
@@ -106,20 +115,29 @@ set SCAN_CLOCK_GATES {sg13g2_slgcp_1}
 set SYNCHRONIZER_FIRST_STAGE {*.stage1$*}
 set SCAN_ENABLE {pad scan_en p2c}
 set SCAN_SOURCES {{master ecd_frontend scan_out[0]} {master ecd_frontend scan_out[1]}}
-set SCAN_SINKS {{pad scan_out[0] c2p} {pad scan_out[1] c2p}}
+set SCAN_SINKS {{inst u_core.gen_scan_gate[0].u_gate.u_cell A} {inst u_core.gen_scan_gate[1].u_gate.u_cell A}}
 set SCAN_STRIPE_HEIGHT 37.8
 
 # place
+set BUFFER_PORTS 0
 set PLACE_DENSITY 0.60
 
 # cts
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
-set CTS_BUF_DISTANCE 900
-set CTS_MAX_SKEW 0.3
+# the flat budget of 0.6 ns holds the partition's own 0.13 ns and what routing adds to the tree
+set CTS_MAX_SKEW 0.15
 set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # hold into the SRAMs needs a tenth of a nanosecond in hand
 set HOLD_SLACK_MARGIN 0.1
 
 # route
-set GLOBAL_ROUTING_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Metal2 keeps less in reserve than at the partition: about 410 nets must cross
+# each SRAM row in the channels, and the router closed this die on fewer tracks
+set GLOBAL_ROUTING_ADJUSTMENT {Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# final
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules

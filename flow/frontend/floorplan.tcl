@@ -32,7 +32,11 @@ source $::env(FLOW_DIR)/lib/tracks.tcl
 
 # pins face their neighbours in the chip
 foreach {side patterns} $PIN_SIDES {
-  set_io_pin_constraint -pin_names [get_ports $patterns] -region $side:*
+  set span *
+  if {[dict exists $PIN_SPANS $side]} {
+    set span [join [dict get $PIN_SPANS $side] -]
+  }
+  set_io_pin_constraint -pin_names [get_ports $patterns] -region $side:$span
 }
 place_pins -hor_layers $PIN_LAYER_HORIZONTAL -ver_layers $PIN_LAYER_VERTICAL -min_distance 2 -corner_avoidance 20
 

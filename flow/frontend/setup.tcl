@@ -9,12 +9,15 @@ set LEF_FILES [list $PLATFORM_DIR/lef/sg13g2_stdcell.lef]
 set CORNERS {slow fast}
 set LIB_FILES(slow) [list $PLATFORM_DIR/lib/sg13g2_stdcell_slow_1p08V_125C.lib]
 set LIB_FILES(fast) [list $PLATFORM_DIR/lib/sg13g2_stdcell_fast_1p32V_m40C.lib]
+set LIB_FILES(typ) [list $PLATFORM_DIR/lib/sg13g2_stdcell_typ_1p20V_25C.lib]
 set SETUP_CORNER slow
 set DONT_USE_CELLS {sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # timing
 set SETUP_SLACK_MARGIN 0.0
 set MAX_TRANSITION 0.75
+set CLOCK_PORT clk
+set PARTITION_MASTER {}
 
 # layers
 set MIN_ROUTING_LAYER Metal2
@@ -25,17 +28,29 @@ set SUPPLY_PIN_LAYER TopMetal1
 
 # floorplan
 set PLACE_SITE CoreSite
-set CORE_UTILIZATION 57
 set CORE_MARGIN {4.8 7.56}
 
-# the partition runs the height of the chip's west strip: a core of about 2,250
-# less the south-west block (about 350) and the north channel (150)
-set BLOCK_HEIGHT 1750
+# The partition runs the height of the chip's west strip, so its width sets the
+# chip's core. The chip's core at its starting utilization is 2,226 um (see the
+# chip's floorplan), less a south-west block of 136 um and a north channel of
+# 70 um. At 60% the partition is then 416 um wide, which leaves 240 um for the
+# chip's channels; its own global route had no overflow at 57% or 60%.
+set CORE_UTILIZATION 60
+set BLOCK_HEIGHT 2020
 
 set PIN_SIDES {
-  bottom {clk rst_n cfg_rst_n test_mode scan_en scan_in* scan_out* sample_*}
+  bottom {clk rst_n cfg_rst_n test_mode scan_en scan_in* scan_out* sample_slot}
+  left   {sample_valid sample_coil*}
   right  {cfg_write cfg_read cfg_addr* cfg_wdata* cfg_rdata* iq_*}
   top    {exc_*}
+}
+
+# The east pins face the chip's band 2 (y 1,358 to 1,661 um of the chip, with the
+# partition's origin at 533), where the resampler and the register file take them,
+# because beside the SRAM rows the channel can't carry them to a band. The sample
+# words enter from the west, where the ADC FIFO sits in the chip's west channel.
+set PIN_SPANS {
+  right {830 1120}
 }
 
 # scan
@@ -54,6 +69,7 @@ set SCAN_SINKS {{port scan_out[0]} {port scan_out[1]}}
 set SCAN_STRIPE_HEIGHT 37.8
 
 # place
+set BUFFER_PORTS 1
 set PLACE_DENSITY 0.68
 
 # cts
@@ -66,3 +82,9 @@ set HOLD_SLACK_MARGIN 0.05
 
 # route
 set GLOBAL_ROUTING_ADJUSTMENT {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# final
+set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+set ANTENNA_DIODE sg13g2_antennanp
+set ANTENNA_MARGIN 10
+set RCX_RULES $PLATFORM_DIR/rcx_patterns.rules

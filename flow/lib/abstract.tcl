@@ -18,17 +18,10 @@ close $view_sdc
 set SDC_FILE $views/view_$corner.sdc
 
 source $::env(FLOW_DIR)/lib/read.tcl
-estimate_parasitics -placement
+read_spef $::env(RESULTS)/final/$DESIGN_NAME.spef
 write_timing_model -library_name ${DESIGN_NAME}_$corner $views/${DESIGN_NAME}_$corner.lib
 
-# signals will route on Metal1 to Metal5 all over the core, so those layers are
-# blocked there by hand while the block is not routed yet; pins stay open at the edge
+# every layer that the block routes on is closed over it, its pins stay open at the edge
 if {$corner eq $SETUP_CORNER} {
-  set block [ord::get_db_block]
-  set core [$block getCoreArea]
-  foreach name {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $name] \
-      [$core xMin] [$core yMin] [$core xMax] [$core yMax]
-  }
-  write_abstract_lef $views/$DESIGN_NAME.lef
+  write_abstract_lef -bloat_occupied_layers $views/$DESIGN_NAME.lef
 }

@@ -6,6 +6,11 @@ global_placement -timing_driven -density $PLACE_DENSITY -random_seed $::env(PLAC
 # chains follow the first placement
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl
 
+# a partition's ports each get a buffer of their own
+if {$BUFFER_PORTS} {
+  buffer_ports
+}
+
 estimate_parasitics -placement
 repair_design
 repair_tie_fanout -separation 2

@@ -2,6 +2,9 @@ source $::env(FLOW_DIR)/$::env(LEVEL)/setup.tcl
 source $::env(FLOW_DIR)/lib/read.tcl
 
 set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
+if {$PARTITION_MASTER ne ""} {
+  source $::env(FLOW_DIR)/lib/partition_diodes.tcl
+}
 foreach {layer adjustment} $GLOBAL_ROUTING_ADJUSTMENT {
   set_global_routing_layer_adjustment $layer $adjustment
 }

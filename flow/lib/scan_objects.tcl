@@ -1,5 +1,5 @@
 # scan end points are given as {port NAME}, {pad PORT PIN} (the pad cell on
-# that port) or {master NAME PIN} (the instance of that cell)
+# that port), {master NAME PIN} (the instance of that cell) or {inst NAME PIN}
 proc scan_net {block spec} {
   lassign $spec kind name pin
   switch $kind {
@@ -22,6 +22,9 @@ proc scan_net {block spec} {
         }
       }
     }
+    inst {
+      return [[[scan_instance $block $name] findITerm $pin] getNet]
+    }
   }
   error "scan: no object for $spec"
 }
@@ -42,8 +45,21 @@ proc scan_terminal {block spec} {
         }
       }
     }
+    inst {
+      return [[scan_instance $block $name] findITerm $pin]
+    }
   }
   error "scan: no object for $spec"
+}
+
+# an instance by its name as written, with or without the escapes of its brackets
+proc scan_instance {block name} {
+  foreach inst [$block getInsts] {
+    if {[string map {\\ {}} [$inst getName]] eq $name} {
+      return $inst
+    }
+  }
+  error "scan: no instance $name"
 }
 
 proc scan_pad {block port pin} {

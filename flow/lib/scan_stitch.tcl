@@ -125,8 +125,20 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
         }
       }
       if {$loads == 0} {
+        # the constant may come through a port buffer, which goes with its tie cell
         foreach driver $drivers {
-          if {[string match {sg13g2_tie*} [[$driver getMaster] getName]]} {
+          set master [[$driver getMaster] getName]
+          if {[string match {sg13g2_buf_*} $master]} {
+            set input_net [[$driver findITerm A] getNet]
+            odb::dbInst_destroy $driver
+            if {$input_net ne "NULL" && [llength [$input_net getBTerms]] == 0} {
+              set rest [$input_net getITerms]
+              if {[llength $rest] == 1 && [string match {sg13g2_tie*} [[[[lindex $rest 0] getInst] getMaster] getName]]} {
+                odb::dbInst_destroy [[lindex $rest 0] getInst]
+                odb::dbNet_destroy $input_net
+              }
+            }
+          } elseif {[string match {sg13g2_tie*} $master]} {
             odb::dbInst_destroy $driver
           }
         }
