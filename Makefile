@@ -12,12 +12,12 @@ include tools/own_checks.mk
 LEVELS := frontend chip
 UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb
 
-.PHONY: help ci lock function unit unit-sim synth place early equiv floorplan-check pictures clean
+.PHONY: help ci lock function unit unit-sim synth place early equiv floorplan-check pictures clean signoff handoff
 
 help:
 	@echo "make ci          what CI runs: function checks, unit benches, synthesis, placement,"
 	@echo "                 equivalence, early sign-off and the floorplan checks"
-	@echo "make function    sign-off's lock, design, bench and mutant checks of both levels"
+	@echo "make function    sign-off's lock, design, bench, coverage and mutant checks of both levels"
 	@echo "make unit        the unit benches in Verilator (unit-sim: in the simulator named in tools/)"
 	@echo "make place       both levels through detailed placement"
 	@echo "make early       sign-off's early checks of both placed levels"
@@ -32,7 +32,7 @@ lock:
 function: $(addprefix function-,$(LEVELS))
 
 function-%:
-	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,mutants --out $(BUILD_DIR)/ci/$*-function
+	$(SIGNOFF) run signoff/$*.toml -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/ci/$*-function
 
 # unit benches, built and run one at a time; a run passes only on a last line of BENCH PASS
 unit: $(addprefix unit-,$(UNIT_BENCHES))
@@ -72,6 +72,41 @@ equiv: $(addprefix equiv-,$(LEVELS))
 
 ci:
 	@bash scripts/ci.sh
+
+# everything from a clean checkout: both levels to GDS, the whole sign-off of each and the own checks
+signoff:
+	$(MAKE) flow
+	@status=0; \
+	$(SIGNOFF) run signoff/frontend.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/chip.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(MAKE) own-checks || status=1; \
+	exit $$status
+
+# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+CHIP_VIEWS := $(addprefix $(BUILD_DIR)/chip/abstract/ecd_chip,.lef _fast.lib _typ.lib _slow.lib)
+
+$(CHIP_VIEWS) &: $(BUILD_DIR)/chip/final.odb $(FLOW_DIR)/lib/abstract.tcl
+	@mkdir -p $(BUILD_DIR)/chip/abstract
+	@for corner in fast typ slow; do \
+	  LEVEL=chip STAGE=abstract VIEW_CORNER=$$corner FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) \
+	  RESULTS=$(BUILD_DIR)/chip PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE=$(SDC_chip) \
+	  STAGE_INPUT=$(BUILD_DIR)/chip/final.odb CLOCK_TREE_BUILT=1 \
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(FLOW_DIR)/lib/abstract.tcl \
+	    > $(BUILD_DIR)/chip/abstract_$$corner.log 2>&1 \
+	    || { echo "chip views: failed, see $(BUILD_DIR)/chip/abstract_$$corner.log"; exit 1; }; \
+	done
+
+handoff: flow-gds $(CHIP_VIEWS)
+	rm -rf $(HANDOFF_DIR)
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF_DIR)/$$level/sdc; \
+	  cp $(BUILD_DIR)/$$level/final/ecd_$$level.gds $(BUILD_DIR)/$$level/final/ecd_$$level.v \
+	    $(BUILD_DIR)/$$level/final/ecd_$$level.spef $(BUILD_DIR)/$$level/abstract/ecd_$$level.lef \
+	    $(BUILD_DIR)/$$level/abstract/ecd_$${level}_*.lib $(HANDOFF_DIR)/$$level/ || exit 1; \
+	  cp constraints/$${level}_*.sdc constraints/margins.sdc $(HANDOFF_DIR)/$$level/sdc/ || exit 1; \
+	done
+	@ls -R $(HANDOFF_DIR)
 
 clean:
 	rm -rf $(BUILD_DIR)/*
