@@ -20,9 +20,9 @@ set_clock_groups -asynchronous -group {core_clk smp_div_clk smp_clk out_div_clk 
 
 # test pins, free so that the shift paths get hold repair too
 set_input_delay -clock core_clk 0.0 [get_ports {test_mode scan_en}]
-# test_mode and scan_en are constants in both sign-off modes, so their own transitions need no timing; timed
-# from the port at 0 ns they made repair pad the reset nets behind the test-mode muxes for hold
-set_false_path -from [get_ports {test_mode scan_en}]
+# test_mode is a constant in both sign-off modes, so its own transitions need no timing; timed from the port
+# at 0 ns it made repair pad the reset nets behind the test-mode muxes for hold
+set_false_path -from [get_ports test_mode]
 set test_budget [expr {0.4 * [get_property [get_clocks core_clk] period]}]
 set_input_delay -clock core_clk -max $test_budget [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
