@@ -24,5 +24,3 @@ set_input_delay -clock core_clk -max $test_budget [get_ports {scan_in[*]}]
 set_input_delay -clock core_clk -min 0.0 [get_ports {scan_in[*]}]
 set_output_delay -clock core_clk -max $test_budget [get_ports {scan_out[*]}]
 set_output_delay -clock core_clk -min 0.0 [get_ports {scan_out[*]}]
-# scan_out carries the last flop of a chain, which the tester reads only in shift mode
-set_false_path -to [get_ports {scan_out[*]}]

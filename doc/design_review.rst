@@ -28,30 +28,33 @@ the same form (S1 to S4).
      - high
      - The SPI bit counter and frame state are cleared asynchronously while ``spi_cs_n`` is high, and the
        register file ignores a frame begun before its reset ended.
-     - chip bench ``reset_chip`` and ``spi`` runs (first frame after reset, aborted frame then a full one)
+     - chip bench ``resets`` run: a frame begun inside the chip reset is ignored, frames cut at 13 and 39 bits
+       are followed at once by a full frame that is served
    * - R3
      - The frontend's registers sat behind the datapath reset, so a datapath reset erased the tone settings
        and writes during the reset were lost.
      - high
      - A second frontend reset port, ``cfg_rst_n``, from the chip reset clears only the register bank.
-     - chip bench ``reset_datapath`` run (tone settings survive, DAC resumes)
+     - chip bench ``resets`` run: tone settings survive a datapath reset and the DAC words resume from slot 0;
+       frontend bench ``resets`` run: ``cfg_rst_n`` and ``rst_n`` each alone in mid-traffic
    * - R4
      - The frontend did not fit north of the middle of the west strip.
      - high
      - The partition runs the height of the west strip, over a south-west block for the ADC capture, the
        tracker and the clock root.
-     - floorplan check (partition outline and utilization) in CI
+     - floorplan check in CI (partition outline, pins, utilization); run record 03
    * - R5
      - 20, 19, 16 and 17 pads per side cannot bond to a QFN with 18 leads a side.
      - high
      - 18 pads on every side.
-     - floorplan check (pads per side and order) in CI
+     - floorplan check in CI (pads per side and their order)
    * - R6
      - In shift mode the reset synchronizers and register bits sat in the chains and drove asynchronous
        resets, so a flush pulsed the datapath reset.
      - high
      - While ``test_mode`` is high every asynchronous reset comes from the ``rst_n`` pad through a mux.
-     - clock and reset unit bench (test-mode reset bypass); shift-mode case analysis in the constraints
+     - clock and reset unit bench (every reset follows the pad in test mode, through a 0011 flush); the scan
+       flush through both chains of the routed netlists
    * - R7
      - The encoder chain was exactly 6 cycles and left nothing for the pad delay.
      - medium
@@ -62,42 +65,58 @@ the same form (S1 to S4).
        reset moved the slot phase against ``smp_div_clk``.
      - medium
      - A ``sample_slot`` strobe from the divider counter paces the NCOs and mixers.
-     - chip bench ``reset_adc`` and ``reset_datapath`` runs (DAC keeps running, slot phase kept)
+     - clock and reset unit bench (divided clocks run through both register resets); chip bench ``resets``
+       run (DAC words bit-true after each reset)
    * - R9
      - Any ``enc_z`` pulse realigned the count, so a spike moved the rest of the turn by many bins.
      - medium
      - Realignment only on a qualified index within a small window.
-     - tracker unit bench (index spike), chip bench ``index`` run
+     - tracker unit bench (a spike away from the index only sets the status); chip bench ``index`` run
    * - R10
      - A 2.9 mm die around a 2.25 mm core left no room for the core ring.
      - medium
      - The die is derived from the core plus seal ring, bond pad, pad and ring on each side.
-     - floorplan check (die and core outline) in CI
+     - the outline derived in the chip's floorplan script and the specification; routed ring and pads pass
+       sign-off's placement, grid and routing checks
    * - S1
      - The first index after power-up arrives far from the fixed index count, so only a window check never
        aligns the angle reference, and a count slip is never corrected.
      - high
      - The first qualified index after the chip reset aligns at any count and starts a background clear; three
        successive indexes at the same wrong count realign too.
-     - tracker unit bench (probe 90 degrees past the index), chip bench ``index`` run
+     - tracker unit bench (probe 90 degrees past the index); chip bench ``index`` run
    * - S2
      - One slot whose FIFO read finds no pair shifts every later pair by one slot and rotates the demodulated
        phase until the next reset.
      - high
      - The FIFO is read at a slot cycle set by ``READ_CYCLE``, away from the pairs' arrival that
        ``ARRIVAL_CYCLE`` reports; each pair is held for the next slot and an empty slot is flagged.
-     - chip bench ``reset_adc`` run (arrival cycle, no empty slot in steady state)
+     - ADC capture unit bench: with ``READ_CYCLE`` two cycles after the arrival no slot is empty as the ADC
+       phase moves; with ``READ_CYCLE`` at the arrival the slip is reproduced
    * - S3
      - A residual threshold of zero, or one set before the background has settled, stops the background from
        ever being learned.
      - high
      - Specified for the late change: zero disables, the reset value is zero, and the field returns to zero
        at every background clear and datapath reset.
-     - not built yet: the late change's bench
+     - not built yet: the case is in the test plan of the late change
    * - S4
      - A probe resting on a bin boundary crosses it both ways many times a second and overwrites the
        background with its present signal.
      - medium
      - Bin events come only at the next boundary beyond the furthest one reached in the configured
        direction; backward motion issues none.
-     - tracker unit bench (dithering on a boundary), chip bench ``reversal`` run
+     - tracker unit bench (dithering on a boundary); chip bench ``index`` run (reversal and dither)
+   * - F1
+     - The late change skips the background update of a bin whose residual exceeds the threshold, but a
+       single pass writes back the first pairs before the last pair's residual is known.
+     - medium
+     - The notch reads each background word twice per bin, once for the residuals and once for the update,
+       so the change gates one pass.
+     - notch unit bench (read and write counts per bin), chip bench ``conflicts`` run
+   * - F2
+     - With stitched chains the scan outputs followed the last flip-flops in functional use, where the
+       interface has them low, and switched two 8 pF pads.
+     - low
+     - Each scan output passes an AND with ``test_mode``, and the chain ends on that gate.
+     - gate-level runs of the chip bench (``scan_out`` must stay low); scan flush

@@ -19,6 +19,11 @@ repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
 # setup repair leaves some long wires on small buffers, which a second pass mends
 repair_design
 detailed_placement
-check_placement
+
+# the placer's last moves of tie cells towards their loads can leave an overlap, which a second pass settles
+if {[catch {check_placement}]} {
+  detailed_placement
+  check_placement
+}
 
 source $::env(FLOW_DIR)/lib/save.tcl
