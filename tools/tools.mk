@@ -36,7 +36,7 @@ BOX_chip := ecd_frontend
 SDC_frontend ?= $(CONSTRAINTS_DIR)/frontend_flow.sdc
 SDC_chip ?= $(CONSTRAINTS_DIR)/chip_flow.sdc
 VIEWS_frontend :=
-VIEWS_chip ?= $(wildcard $(BUILD_DIR)/frontend/abstract/ecd_frontend_slow.lib)
+VIEWS_chip ?= $(BUILD_DIR)/frontend/abstract/ecd_frontend_slow.lib
 CLOCKS_frontend := clk
 CLOCKS_chip := clk adc_dclk spi_sclk
 
