@@ -116,7 +116,7 @@ KLAYOUT ?= klayout
 KIT_SCRIPTS := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/scripts
 LEFS_frontend := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef)
 LEFS_chip := $(addprefix $(PLATFORM_DIR)/lef/,sg13g2_tech.lef sg13g2_stdcell.lef sg13g2_io.lef bondpad_70x70.lef \
-  $(SRAM).lef) $(BUILD_DIR)/frontend/abstract/ecd_frontend.lef
+  $(SRAM).lef) $(abspath $(BUILD_DIR)/frontend/abstract/ecd_frontend.lef)
 GDS_frontend := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds)
 GDS_chip := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bondpad_70x70.gds $(SRAM).gds) \
   $(BUILD_DIR)/frontend/final/ecd_frontend.gds

@@ -31,9 +31,11 @@ if empty:
     print("stream: masters without a drawn view: " + " ".join(sorted(empty)))
     sys.exit(1)
 
-extra = [cell.name for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
-for name in extra:
-    layout.delete_cell_rec(layout.cell(name).cell_index())
+# the libraries' own top cells go, with their subcells that the design does not use: deleting them
+# with all subcells took the pads out of the design too
+extra = [cell.cell_index() for cell in layout.top_cells() if cell.cell_index() != top.cell_index()]
+for index in extra:
+    layout.prune_cell(index, -1)
 
 layout.write(out)
 print(f"stream: {top.name} with {len(list(top.each_child_cell()))} masters to {out}")
