@@ -98,3 +98,39 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - 654 gcell edges over adjusted capacity, none over free tracks
      - 0
      - 455,790
+   * - 06
+     - frontend
+     - whole sign-off, SIGNOFF FAIL (structure)
+     - +0.639
+     - 0
+     - +0.048
+     - none over free tracks
+     - 0
+     - 547,664
+   * - 06
+     - chip
+     - whole sign-off, SIGNOFF FAIL
+     - +0.349
+     - 0
+     - +0.113
+     - none over free tracks
+     - 12,834 (GDS without its pad ring)
+     - 458,804
+   * - 07
+     - frontend
+     - whole sign-off, SIGNOFF PASS
+     - +0.735
+     - 0
+     - +0.038
+     - none over free tracks
+     - 0
+     - 548,228
+   * - 07
+     - chip
+     - whole sign-off, SIGNOFF FAIL
+     - -0.529
+     - -0.529
+     - +0.100
+     - none over free tracks
+     - 21,836 (GDS without its pad ring)
+     - 461,957
