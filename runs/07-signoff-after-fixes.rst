@@ -64,4 +64,13 @@ The clock tree of this layout is later than that of run 05 (3.40 ns and 0.40 ns 
 that layout): the top's registers are reached from 3.43 to 4.11 ns from the port, the partition's from
 3.48 to 3.60 ns. The tree needs work of its own.
 
-Not run: DRC and LVS of the GDS with the pad ring restored, which started after this record.
+A decks-only run on the restored GDS followed. Its LVS found 24 of 25 items equal, pad ring included::
+
+    ERROR lvs  24 of 25 items passed
+          error inside/ecd_frontend: nothing shows that this macro is clean: give its SPICE as netlist,
+          or give its gds and sign that off first
+
+The partition's GDS file had been written again (same content) after its own passing run, so that run
+no longer vouched for it; a whole run of the frontend and then the chip, as ``make signoff`` makes, is
+needed. Its DRC had not finished when this record was written, so DRC of the restored GDS is not
+known.

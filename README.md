@@ -57,8 +57,9 @@ Open, with figures in `signoff/pending`:
 - Clock insertion (3.95 ns) and flat skew (0.70 ns) on the last layout; an earlier layout of the same
   flow gave 3.40 ns and 0.40 ns.
 - The chip's DRC and LVS: the GDS of the whole run had lost its pad ring in the stream, and its metal
-  fill then covered the pads' place. The stream is fixed; the new GDS has not been through the decks
-  in a whole run.
+  fill then covered the pads' place. The stream is fixed; on the new GDS a decks-only run found 24 of 25
+  LVS items equal (the last needs the partition's run in the same sequence), and its DRC is not known
+  yet.
 - The outline is derived from the cell area at every floorplan; it matches the frozen figures today but
   is not yet pinned as constants.
 
