@@ -131,3 +131,9 @@ max = 6.0
 [[goal]]
 figure = "bench_spin_rpm"
 min = 3000
+
+# outline, fixed at RTL freeze: a square die of 3,027 um from 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+min = 9162729
+max = 9162729
