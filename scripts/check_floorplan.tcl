@@ -50,6 +50,37 @@ if {$level eq "chip"} {
   close $frontend_report
 }
 
+# frozen outline, as the specification gives it (Floorplan), in um
+set frozen_outline {
+  frontend {die {0 0 415.68 2018.52}}
+  chip {die {0 0 3027 3027} core {400.32 400.68 2626.56 2623.32} partition {440.64 532.98 856.32 2551.50}}
+}
+proc box_um {box} {
+  return [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.2f [um $value]}]
+}
+proc same_box {built frozen} {
+  foreach a $built b $frozen {
+    if {abs($a - $b) > 0.001} {
+      return 0
+    }
+  }
+  return 1
+}
+set outline [dict get $frozen_outline $level]
+set built [box_um [$block getDieArea]]
+result [same_box $built [dict get $outline die]] "die $built (frozen: [dict get $outline die])"
+if {$level eq "chip"} {
+  set built [box_um [$block getCoreArea]]
+  result [same_box $built [dict get $outline core]] "core $built (frozen: [dict get $outline core])"
+  set built {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "ecd_frontend"} {
+      set built [box_um [$inst getBBox]]
+    }
+  }
+  result [same_box $built [dict get $outline partition]] "partition $built (frozen: [dict get $outline partition])"
+}
+
 # utilization
 set core [$block getCoreArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]

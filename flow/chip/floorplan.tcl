@@ -27,33 +27,24 @@ set sram_height [expr {[[[lindex $srams 0] getMaster] getHeight] / double($dbu)}
 set frontend_width [expr {[[$frontend getMaster] getWidth] / double($dbu)}]
 set frontend_height [expr {[[$frontend getMaster] getHeight] / double($dbu)}]
 
-# Starting utilization is the standard-cell area of both levels after the scan
-# swap plus the 12 SRAMs, over the core, here at the floorplan. At 53% that is
-# (337,540 + 487,760 + 1,801,229) um2 / 0.53, a core of 2,226.1 um, and the row
-# across it needs 40 + 415.68 + 70 + 2 x 784.48 + 100 + 30 = 2,224.6 um. The die
-# adds 70 (seal ring) + 70 (bond pad) + 180 (pad) + 80 (core ring and pad
-# wires) = 400 um a side: 3,027 um square, with a core of 2,226.24 x 2,222.64 um
-# at (400.32, 400.68) on the site and row grid.
-set core_side [expr {sqrt(($cell_area + $FRONTEND_CELL_AREA + $macro_area) / ($CORE_UTILIZATION / 100.0))}]
+# The frozen outline comes from 53% starting utilization: the standard-cell area
+# of both levels after the scan swap plus the 12 SRAMs over the core, with the
+# row across it wide enough for the partition beside the two SRAM columns. The
+# derivation is in the specification (Floorplan); here the cells are counted
+# against it, and a row too narrow for the partition and columns stops the run.
 set fit_side [expr {$WEST_CHANNEL + $frontend_width + $FRONTEND_CHANNEL + 2 * $sram_width + $COLUMN_CHANNEL + $EAST_STRIP}]
+set die_side $DIE_SIDE
+lassign $CORE_AREA core_x core_y core_right core_top
+set core_width [expr {$core_right - $core_x}]
+set core_height [expr {$core_top - $core_y}]
+if {$core_width < $fit_side} {
+  error [format "floorplan: a core of %.2f um is narrower than the %.2f um that the partition and columns need" $core_width $fit_side]
+}
 puts [format "floorplan: top cells %.0f um2, partition cells %.0f um2, SRAMs %.0f um2" \
   $cell_area $FRONTEND_CELL_AREA $macro_area]
-puts [format "floorplan: core %.1f um at %d%%, %.1f um to fit the partition beside the SRAM columns" \
-  $core_side $CORE_UTILIZATION $fit_side]
-set core_side [expr {max($core_side, $fit_side)}]
-
-# square die, core inside it on the cell grid
-set pad_margin [expr {$SEAL_RING + $BOND_PAD + $PAD_DEPTH + $CORE_RING_SPACE}]
-set die_side [expr {ceil($core_side + 2 * $pad_margin)}]
-set core_x [expr {ceil($pad_margin / $site_width) * $site_width}]
-set core_y [expr {ceil($pad_margin / $row_height) * $row_height}]
-set core_width [expr {floor(($die_side - 2 * $core_x) / $site_width) * $site_width}]
-set core_height [expr {floor(($die_side - 2 * $core_y) / $row_height) * $row_height}]
-set core_top [expr {$core_y + $core_height}]
-set core_right [expr {$core_x + $core_width}]
-puts [format "floorplan: die %.2f um square, core %.2f x %.2f um at (%.2f, %.2f), utilization %.1f%%" \
+puts [format "floorplan: die %.2f um square, core %.2f x %.2f um at (%.2f, %.2f), utilization %.1f%% (start %d%%)" \
   $die_side $core_width $core_height $core_x $core_y \
-  [expr {100.0 * ($cell_area + $FRONTEND_CELL_AREA + $macro_area) / ($core_width * $core_height)}]]
+  [expr {100.0 * ($cell_area + $FRONTEND_CELL_AREA + $macro_area) / ($core_width * $core_height)}] $CORE_UTILIZATION]
 
 initialize_floorplan -site $PLACE_SITE -die_area [list 0 0 $die_side $die_side] \
   -core_area [list $core_x $core_y $core_right $core_top]
@@ -136,8 +127,7 @@ foreach bterm [$block getBTerms] {
 }
 
 # partition up the west strip, its top a channel's width below the core
-set frontend_x [expr {$core_x + ceil($WEST_CHANNEL / $site_width) * $site_width}]
-set frontend_y [expr {$core_y + floor(($core_height - $NORTH_CHANNEL - $frontend_height) / $row_height) * $row_height}]
+lassign $FRONTEND_ORIGIN frontend_x frontend_y
 place_macro -macro_name [$frontend getName] -location [list $frontend_x $frontend_y] -orientation R0
 
 # SRAM columns A (inner) and B (east), three facing pairs each around a band:

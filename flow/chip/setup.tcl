@@ -44,6 +44,13 @@ set MAX_ROUTING_LAYER Metal5
 # floorplan
 set PLACE_SITE CoreSite
 set CORE_UTILIZATION 53
+
+# The outline is frozen as derived in the specification (Floorplan): a die of
+# 3,027 um square, the core on the site and row grid, and the partition's place.
+# The floorplan reports the utilization that the cells reach in it.
+set DIE_SIDE 3027.0
+set CORE_AREA {400.32 400.68 2626.56 2623.32}
+set FRONTEND_ORIGIN {440.64 532.98}
 source $::env(BUILD_DIR)/frontend/figures.tcl
 
 # seal ring 70, bond pad 70, pad 180, then 80 for the core ring and the pad wires

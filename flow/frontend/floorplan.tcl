@@ -1,7 +1,7 @@
 # scan flops first, so that the outline counts their area
 source $::env(FLOW_DIR)/lib/scan_swap.tcl
 
-# outline from the cell area at the starting utilization and the fixed height
+# frozen outline, with the utilization that the cells reach in it
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set cell_area 0.0
@@ -9,17 +9,12 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
 }
-set site_width 0.48
-set row_height 3.78
+lassign $DIE_SIZE die_width die_height
 lassign $CORE_MARGIN margin_x margin_y
-set core_height [expr {$BLOCK_HEIGHT - 2 * $margin_y}]
-set core_height [expr {floor($core_height / $row_height) * $row_height}]
-set core_width [expr {$cell_area / ($CORE_UTILIZATION / 100.0) / $core_height}]
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
-set die_width [expr {$core_width + 2 * $margin_x}]
-set die_height [expr {$core_height + 2 * $margin_y}]
-puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um" \
-  $cell_area $core_width $core_height $die_width $die_height]
+set core_width [expr {$die_width - 2 * $margin_x}]
+set core_height [expr {$die_height - 2 * $margin_y}]
+puts [format "floorplan: cell area %.0f um2, core %.2f x %.2f um, die %.2f x %.2f um, utilization %.1f%%" \
+  $cell_area $core_width $core_height $die_width $die_height [expr {100.0 * $cell_area / ($core_width * $core_height)}]]
 
 # the chip's outline counts these cells
 set figures [open $::env(RESULTS)/figures.tcl w]

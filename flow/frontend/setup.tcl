@@ -30,13 +30,12 @@ set SUPPLY_PIN_LAYER TopMetal1
 set PLACE_SITE CoreSite
 set CORE_MARGIN {4.8 7.56}
 
-# The partition runs the height of the chip's west strip, so its width sets the
-# chip's core. The chip's core at its starting utilization is 2,226 um (see the
-# chip's floorplan), less a south-west block of 136 um and a north channel of
-# 70 um. At 60% the partition is then 416 um wide, which leaves 240 um for the
-# chip's channels; its own global route had no overflow at 57% or 60%.
+# The outline is frozen at 415.68 x 2,018.52 um, derived in the specification
+# (Floorplan) from 60% starting utilization over the chip's west strip. It is a
+# constant so that a netlist change cannot move it; the floorplan reports the
+# utilization that the cells reach in it.
 set CORE_UTILIZATION 60
-set BLOCK_HEIGHT 2020
+set DIE_SIZE {415.68 2018.52}
 
 set PIN_SIDES {
   bottom {clk rst_n cfg_rst_n test_mode scan_en scan_in* scan_out* sample_slot}
