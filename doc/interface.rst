@@ -228,8 +228,8 @@ Chip registers
      - ``NOTCH``
      - RW
      - 0x0000_0084
-     - [3:0] ``UPDATE_SHIFT`` (k), [7:4] ``OUTPUT_SHIFT``, [31:16] ``THRESHOLD`` (reserved: reads 0,
-       writes ignored)
+     - [3:0] ``UPDATE_SHIFT`` (k), [7:4] ``OUTPUT_SHIFT``, [31:16] ``THRESHOLD`` (frozen design: reserved,
+       reads 0, writes ignored; after the late change: the residual threshold, see Late change below)
 
 The interrupt is ``irq`` = OR over i of (``STATUS[i]`` AND ``IRQ_ENABLE[i]``), i = 0 to 6, registered.
 
@@ -284,6 +284,51 @@ Conflicts on one register or resource
   sent for it, and ``CLEAR_DROP`` is set. A clear that is requested while the notch works on a bin
   starts once that bin's last background write is done. So a clear never races with a
   read-modify-write of the background.
+
+Late change: residual threshold
+-------------------------------
+
+The late change, built as an ECO on the signed-off chip, gives ``NOTCH.THRESHOLD`` (bits 31:16) a
+meaning. Everything in this section applies to the ECO only; in the frozen design the field reads 0 and
+writes to it are ignored. With ``THRESHOLD`` = 0 the ECO behaves exactly as the frozen design, bit for
+bit at every pin.
+
+Field
+   ``THRESHOLD`` is an unsigned 16-bit value, read and written with the rest of ``NOTCH``. Its reset value
+   is 0, and 0 disables it. It returns to 0:
+
+   * at the chip reset;
+   * in every cycle in which ``CONTROL.DP_RESET`` is 1, so a write to it while the datapath is held in
+     reset is lost and a read returns 0;
+   * in the cycle after every background clear request: a write of ``BG_CLEAR`` = 1, a datapath reset
+     release or an index realignment. A ``NOTCH`` write that lands in the same cycle as a clear request
+     sets ``UPDATE_SHIFT`` and ``OUTPUT_SHIFT`` and leaves ``THRESHOLD`` at 0.
+
+   A background therefore always starts to learn with the threshold off, and the host sets a threshold
+   once the background has settled. A read returns the field as it stands, not the copy that a bin in
+   flight uses.
+
+Residual magnitude
+   The magnitude of a bin is the largest \|o\| over its 16 output residuals o: the I and Q values of each
+   pair (t, c) after ``OUTPUT_SHIFT`` and ``sat_16``, exactly as they are written to the output grid and
+   sent in the record. \|o\| is taken in 17 bits, so that \|-32768\| = 32768. The bin exceeds the threshold
+   when ``THRESHOLD`` is not 0 and some \|o\| > ``THRESHOLD``; a residual equal to the threshold does not
+   exceed it.
+
+Update
+   A bin that exceeds the threshold with ``NOTCH_ENABLE`` = 1 runs its update pass as before, reading each
+   background word again, but writes none of them: its background is left as it was, for all eight pairs.
+   A bin that does not exceed it is updated as in Datapath arithmetic. The output grid, the record (flags
+   included), ``bin_done`` timing and every status bit are the same either way.
+
+Taking effect
+   ``THRESHOLD`` is taken once per bin, at the bin's admission, with the shifts and ``NOTCH_ENABLE``. A
+   write that lands while a bin's two passes are under way takes effect from the next bin admitted after
+   it. A clear request that zeroes the field while a bin is in flight does not change the copy that the
+   bin took: that bin finishes with it, and the clear starts once the bin's update pass has ended, as for
+   any bin (Conflicts on one register or resource). Bins that arrive while the clear runs or waits are
+   dropped as before, so the first bin learned after a clear always sees the threshold at 0 unless the
+   host has written it since.
 
 Datapath arithmetic
 -------------------

@@ -224,13 +224,16 @@ register group, with the test enable on ``scan_en``.
 Late change provision
 ---------------------
 
-The ``NOTCH`` register reserves the 16-bit ``THRESHOLD`` field for a residual threshold. At this freeze it
-reads zero and does nothing. The change that will use it skips the update pass of the notch for any bin in
-which the magnitude of some output residual exceeds the threshold. The notch already reads every
-background word of a bin once for the residuals and once more for the update, so the change adds one
-comparison, one flag and one write-enable gate. Zero will mean disabled, the field will reset to zero, and it
-will return to zero at every background clear and datapath reset, so that a background always starts to
-learn with the threshold off and the host sets a threshold only once the background has settled.
+The ``NOTCH`` register reserves the 16-bit ``THRESHOLD`` field for a residual threshold. In the frozen
+design it reads zero and does nothing. The late change, built as an ECO on the signed-off chip (Late
+change: ECO below), skips the background writes of the notch's update pass for any bin in which the
+magnitude of some output residual exceeds the threshold. The notch already reads every background word of
+a bin once for the residuals and once more for the update, so the change adds one comparison per
+component, one flag, a per-bin copy of the field and one write-enable gate, and leaves the bin's timing as
+it was. Zero means disabled and is the reset value, and the field returns to zero at every background
+clear and datapath reset, so that a background always starts to learn with the threshold off and the host
+sets a threshold only once the background has settled. The exact rule, the magnitude and the outcome of a
+write while a bin is in flight are in the interface document (Late change: residual threshold).
 
 Floorplan
 ---------
