@@ -129,7 +129,26 @@ set SCAN_STRIPE_HEIGHT 37.8
 set BUFFER_PORTS 0
 set PLACE_DENSITY 0.60
 
+# datapath reset tree: the release register drives about 2,900 reset pins of the
+# top and the partition's rst_n; leaves of 8 pins (the cells' fanout limit), four
+# branches a buffer above them, about six levels
+set RESET_SOURCE {u_core.u_clock_reset.u_dp_reset_bypass.u_cell}
+set RESET_SOURCE_CELLS {{u_core.u_clock_reset.datapath_active$_DFF_PN0_}}
+set RESET_LEAF_SIZE 8
+set RESET_FANOUT 4
+set RESET_BUFFERS {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4}
+
 # cts
+# clock structure: a branch of large buffers from the root to a tap in each
+# region, a repeater every 500 um; delay cells of about 0.6 ns and trim buffers
+# of about 0.1 ns even out the regions' mean arrivals to within 50 ps
+set CLOCK_TRUNK_CELL sg13g2_buf_16
+set CLOCK_REPEATER_DISTANCE 500
+set CLOCK_DELAY_CELL sg13g2_dlygate4sd3_1
+set CLOCK_TRIM_CELL sg13g2_buf_2
+set CLOCK_BALANCE_TOLERANCE 0.05
+set SMP_CLOCK_MUX u_core.u_clock_reset.u_smp_clock_mux.u_cell
+set OUT_CLOCK_MUX u_core.u_clock_reset.u_out_clock_mux.u_cell
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
 # the flat budget of 0.6 ns holds the partition's own 0.13 ns and what routing adds to the tree

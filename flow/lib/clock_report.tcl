@@ -118,6 +118,34 @@ puts $report [format "core_clk flat: insertion %.3f ns from the port, %.3f ns fr
   $late_max [expr {$late_max - $pad_arrival}] [expr {$late_max - $late_min}] [expr {$early_max - $early_min}]]
 puts $report [format "core_clk top level only: %.3f to %.3f slow, %.3f to %.3f fast" \
   $top_late_min $top_late_max $top_early_min $top_early_max]
+
+# datapath reset tree: depth, arrivals at the reset pins and the worst recovery
+if {[info exists RESET_SOURCE]} {
+  set source_pin [get_pins $RESET_SOURCE/X]
+  set depth 0
+  set front [list [list [[$block findInst $RESET_SOURCE] findITerm X] 0]]
+  set arrivals {}
+  while {[llength $front] > 0} {
+    lassign [lindex $front 0] driver level
+    set front [lrange $front 1 end]
+    foreach iterm [[$driver getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        lappend front [list [$inst findITerm X] [expr {$level + 1}]]
+      } else {
+        set depth [expr {max($depth, $level)}]
+        lappend arrivals [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+      }
+    }
+  }
+  lassign [arrival_figures $arrivals] reset_min reset_max
+  set worst_recovery [get_property [lindex [find_timing_paths -through $source_pin -path_delay max] 0] slack]
+  puts $report [format "datapath reset: %d pins, %d buffer levels, arrival %.3f to %.3f ns slow (spread %.3f), worst recovery or setup slack %.3f ns" \
+    [llength $arrivals] $depth $reset_min $reset_max [expr {$reset_max - $reset_min}] $worst_recovery]
+}
 close $report
 
 # the chip counts this level's own spread of arrivals from its clock pin

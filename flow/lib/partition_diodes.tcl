@@ -38,7 +38,11 @@ set count 0
 foreach place $places {
   lassign $place net x y
   set diode [odb::dbInst_create $block $diode_master partition_diode_$count]
+  # a net kept from repair takes its diode all the same
+  set kept [$net isDoNotTouch]
+  $net setDoNotTouch 0
   [$diode findITerm $diode_pin] connect $net
+  $net setDoNotTouch $kept
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
   incr count

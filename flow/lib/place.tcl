@@ -6,6 +6,11 @@ global_placement -timing_driven -density $PLACE_DENSITY -random_seed $::env(PLAC
 # chains follow the first placement
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl
 
+# the datapath reset gets its own buffer tree ahead of repair
+if {[info exists RESET_SOURCE]} {
+  source $::env(FLOW_DIR)/lib/reset_tree.tcl
+}
+
 # a partition's ports each get a buffer of their own
 if {$BUFFER_PORTS} {
   buffer_ports
