@@ -7,91 +7,11 @@
 # the first SRAM column, then east into its band) to a tap at the middle of its
 # region's sinks. The tree builder works below each tap. Delay is then added at
 # the start of each early branch until every region's mean arrival matches the
-# latest one, the partition counting its own tree from its Liberty view.
-set block [ord::get_db_block]
-set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
-set row [expr {round(3.78 * $dbu)}]
-set halo [expr {round($MACRO_HALO * $dbu)}]
-
-# regions from the floorplan: the partition's edges, the SRAM columns and the gaps between SRAM rows
-set srams {}
-foreach inst [$block getInsts] {
-  set master [[$inst getMaster] getName]
-  if {$master eq $SRAM} {
-    lappend srams $inst
-  } elseif {$master eq $PARTITION_MASTER} {
-    set partition $inst
-  }
-}
-set partition_box [$partition getBBox]
-set core [$block getCoreArea]
-set column_a [tcl::mathfunc::min {*}[lmap inst $srams {[$inst getBBox] xMin}]]
-set column_b [tcl::mathfunc::max {*}[lmap inst $srams {[$inst getBBox] xMin}]]
-set channel_x [expr {([$partition_box xMax] + $column_a) / 2}]
-set column_a_srams [lsort -integer -index 1 [lmap inst $srams {
-  if {[[$inst getBBox] xMin] != $column_a} continue
-  list $inst [[$inst getBBox] yMin] [[$inst getBBox] yMax]
-}]]
-set band_edges {}
-foreach {lower upper} {1 2 3 4} {
-  lappend band_edges [expr {([lindex $column_a_srams $lower 2] + [lindex $column_a_srams $upper 1]) / 2}]
-}
-lassign $band_edges band_1_top band_2_top
-set x0 [$core xMin]
-set y0 [$core yMin]
-set x1 [$core xMax]
-set y1 [$core yMax]
-set regions [list \
-  south_west [list $x0 $y0 $channel_x [$partition_box yMin]] \
-  west [list $x0 [$partition_box yMin] $channel_x $y1] \
-  band_1 [list $channel_x $y0 $x1 $band_1_top] \
-  band_2_a [list $channel_x $band_1_top $column_b $band_2_top] \
-  band_2_b [list $column_b $band_1_top $x1 $band_2_top] \
-  band_3_a [list $channel_x $band_2_top $column_b $y1] \
-  band_3_b [list $column_b $band_2_top $x1 $y1]]
-
-proc region_of {x y} {
-  foreach {name box} $::regions {
-    lassign $box rx0 ry0 rx1 ry1
-    if {$x >= $rx0 && $x < $rx1 && $y >= $ry0 && $y < $ry1} {
-      return $name
-    }
-  }
-  return south_west
-}
-
-proc center {inst} {
-  set box [$inst getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# a new buffer at a place, joining the unit group whose region holds the place
-proc clock_cell {name master x y} {
-  global block
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
-  $inst setLocation [expr {round($x)}] [expr {round($y)}]
-  $inst setPlacementStatus PLACED
-  foreach group [$block getGroups] {
-    set region [$group getRegion]
-    if {$region eq "NULL"} {
-      continue
-    }
-    foreach box [$region getBoundaries] {
-      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
-        $group addInst $inst
-        return $inst
-      }
-    }
-  }
-  return $inst
-}
-
-proc clock_net {name driver} {
-  set net [odb::dbNet_create $::block $name]
-  $net setSigType CLOCK
-  [$driver findITerm X] connect $net
-  return $net
-}
+# latest one, the partition counting its own tree from its Liberty view. The
+# test inputs of the clock muxes get a branch of their own, without delay, so
+# that in shift mode the clock reaches the port registers of the divided and
+# interface domains near the time it reaches the others.
+source $::env(FLOW_DIR)/lib/clock_regions.tcl
 
 # the pad's clock net and its loads by region
 set pad [[[lindex [[[$block findBTerm $CLOCK_PORT] getNet] getITerms] 0] getInst] getName]
@@ -105,16 +25,23 @@ foreach iterm [$pad_net getITerms] {
   set inst [$iterm getInst]
   if {$inst eq $partition} {
     dict lappend loads partition $iterm
+  } elseif {[lsearch -exact $CLOCK_TEST_MUXES [$inst getName]] >= 0} {
+    dict lappend loads test $iterm
   } else {
     dict lappend loads [region_of {*}[center $inst]] $iterm
   }
 }
 
-# root beside the pad
+# two roots beside the pad, for the near and the far branches, within the fanout limit of 8
 set root_y [expr {$y0 + $row}]
-set root [clock_cell clock_root $CLOCK_TRUNK_CELL $pad_x $root_y]
-[$root findITerm A] connect $pad_net
-set root_net [clock_net clock_root_net $root]
+foreach {kind regions_served} $CLOCK_ROOTS {
+  set root [clock_cell clock_root_$kind $CLOCK_TRUNK_CELL $pad_x $root_y]
+  [$root findITerm A] connect $pad_net
+  set net [clock_net clock_root_${kind}_net $root]
+  foreach region $regions_served {
+    set root_net($region) $net
+  }
+}
 
 # taps at the middle of their sinks, the partition's at its clock pin
 set taps [dict create]
@@ -143,7 +70,7 @@ dict for {region iterms} $loads {
 
   # the branch: east along the south edge, north up the channel, east into the band
   set points [list [list $pad_x $root_y]]
-  if {$region ni {south_west partition}} {
+  if {$region ni {south_west partition test}} {
     lappend points [list $channel_x $root_y] [list $channel_x $tap_y]
   }
   lappend points [list $tap_x $tap_y]
@@ -161,7 +88,7 @@ dict for {region iterms} $loads {
     }
     set travelled [expr {$travelled - $length}]
   }
-  set driver_net $root_net
+  set driver_net $root_net($region)
   set index 0
   foreach place $places {
     set repeater [clock_cell clock_branch_${region}_$index $CLOCK_TRUNK_CELL {*}$place]
@@ -203,62 +130,10 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
-proc region_means {} {
-  global PARTITION_LATENCY partition
-  set sums [dict create]
-  foreach pin [all_registers -clock_pins] {
-    if {"core_clk" ni [lmap clock [get_property $pin clocks] {get_name $clock}]} {
-      continue
-    }
-    set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
-    set arrival [get_property $pin arrival_max_rise]
-    if {$inst eq $partition} {
-      set region partition
-      set arrival [expr {$arrival + ([::tcl::mathop::+ {*}$PARTITION_LATENCY(slow)] / 2.0)}]
-    } else {
-      set region [region_of {*}[center $inst]]
-    }
-    dict lappend sums $region $arrival
-  }
-  set means [dict create]
-  dict for {region values} $sums {
-    dict set means $region [list [expr {[::tcl::mathop::+ {*}$values] / [llength $values]}] \
-      [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]]
-  }
-  return $means
-}
-
-proc report_means {title means} {
-  dict for {region figures} $means {
-    puts [format "clock %s: %-10s mean %.3f ns, %.3f to %.3f ns" $title $region {*}$figures]
-  }
-}
-
-# delay cells at the start of each early branch, one at a time, until the
-# region is within a tolerance of the latest mean
-set means [region_means]
-report_means "before balance" $means
-set target [tcl::mathfunc::max {*}[lmap {region figures} $means {lindex $figures 0}]]
-set added 0
-dict for {region figures} $means {
-  set head [$block findInst clock_branch_${region}_0]
-  set count 0
-  while {[lindex [dict get [region_means] $region] 0] < $target - $CLOCK_BALANCE_TOLERANCE && $count < 40} {
-    set gap [expr {$target - [lindex [dict get [region_means] $region] 0]}]
-    set master [expr {$gap > 0.5 ? $CLOCK_DELAY_CELL : $CLOCK_TRIM_CELL}]
-    set input [[$head findITerm A] getNet]
-    set delay [clock_cell clock_delay_${region}_$count $master {*}[center $head]]
-    [$delay findITerm A] connect $input
-    [$head findITerm A] disconnect
-    [$head findITerm A] connect [clock_net clock_delay_${region}_${count}_net $delay]
-    estimate_parasitics -placement
-    incr count
-    incr added
-  }
-}
+set added [balance_regions tree {estimate_parasitics -placement}]
 detailed_placement
 estimate_parasitics -placement
-report_means "after balance" [region_means]
+report_means "tree, after" [region_means]
 puts "clock: $added delay cells at the branches' starts"
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_en]

@@ -147,6 +147,14 @@ set CLOCK_REPEATER_DISTANCE 500
 set CLOCK_DELAY_CELL sg13g2_dlygate4sd3_1
 set CLOCK_TRIM_CELL sg13g2_buf_2
 set CLOCK_BALANCE_TOLERANCE 0.05
+set CLOCK_ROOTS {
+  near {partition south_west west test}
+  far {band_1 band_2_a band_2_b band_3_a band_3_b}
+}
+set CLOCK_TEST_MUXES {
+  u_core.u_clock_reset.u_spi_clock_mux.u_cell u_core.u_clock_reset.u_smp_clock_mux.u_cell
+  u_core.u_clock_reset.u_out_clock_mux.u_cell u_core.u_clock_reset.u_adc_clock_mux.u_cell
+}
 set SMP_CLOCK_MUX u_core.u_clock_reset.u_smp_clock_mux.u_cell
 set OUT_CLOCK_MUX u_core.u_clock_reset.u_out_clock_mux.u_cell
 set CTS_CLUSTER_SIZE 8

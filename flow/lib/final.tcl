@@ -27,9 +27,26 @@ if {[check_antennas -report_file $results/final.antenna.rpt] > 0} {
 extract_parasitics -ext_model_file $RCX_RULES
 write_spef $final_dir/$DESIGN_NAME.spef
 read_spef $final_dir/$DESIGN_NAME.spef
-if {[sta::worst_slack -max] < $SETUP_SLACK_MARGIN || [sta::worst_slack -min] < 0.0} {
+# a level with designed clock branches evens out their regions again on the extracted wires
+set unbalanced 0
+if {[info exists CLOCK_ROOTS]} {
+  source $::env(FLOW_DIR)/lib/clock_regions.tcl
+  set_case_analysis 0 [get_ports test_mode]
+  set means [region_means]
+  set latest [tcl::mathfunc::max {*}[lmap {region figures} $means {lindex $figures 0}]]
+  set earliest [tcl::mathfunc::min {*}[lmap {region figures} $means {lindex $figures 0}]]
+  set unbalanced [expr {$latest - $earliest > $CLOCK_BALANCE_TOLERANCE}]
+  unset_case_analysis [get_ports test_mode]
+}
+if {[sta::worst_slack -max] < $SETUP_SLACK_MARGIN || [sta::worst_slack -min] < 0.0 || $unbalanced} {
   remove_fillers
   global_route -start_incremental
+  if {$unbalanced} {
+    set_case_analysis 0 [get_ports test_mode]
+    puts "clock: [balance_regions routed {}] delay cells at the branches' starts"
+    report_means "routed, after" [region_means]
+    unset_case_analysis [get_ports test_mode]
+  }
   repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN
   repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN
   detailed_placement

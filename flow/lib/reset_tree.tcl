@@ -70,7 +70,8 @@ proc reset_tree {loads level} {
   return [reset_buffer $children $master]
 }
 
-# source: the release register and the test bypass behind it, beside the partition's pin
+# source: the release register and the test bypass behind it, beside the
+# partition's pin, which a root buffer drives together with the tree
 set source [$block findInst $RESET_SOURCE]
 set root_net [[$source findITerm X] getNet]
 
@@ -125,9 +126,13 @@ if {[llength $partition_pins] == 1} {
 set reset_buffers {}
 set reset_nets {}
 set reset_depth 0
-set top [reset_tree $loads 0]
-[lindex $top 0] disconnect
-[lindex $top 0] connect $root_net
+set top [reset_tree $loads 1]
+set root [reset_buffer [concat [list $top] [lmap pin $partition_pins {list $pin {*}[reset_center $pin]}]] \
+  [lindex $RESET_BUFFERS 0]]
+[lindex $root 0] connect $root_net
+if {[llength $partition_pins] == 1} {
+  [lindex $reset_buffers end] setLocation [expr {$x + round(12.0 * $dbu)}] $y
+}
 set_dont_touch [get_nets [lmap net [concat $root_net $reset_nets] {$net getName}]]
 puts [format "reset tree: %d reset pins and %d partition pin under %d buffers, %d levels; %d buffers of placement removed" \
   [llength $loads] [llength $partition_pins] [llength $reset_buffers] $reset_depth $removed]
