@@ -33,40 +33,19 @@
     }
   ],
   "bench": {
-    "top": "ecd_chip_tb",
+    "top": "ecd_frontend_tb",
     "files": [
-      "rtl/ecd_adc_capture.sv",
-      "rtl/ecd_angle_tracker.sv",
-      "rtl/ecd_chip.sv",
-      "rtl/ecd_clock_gate.sv",
-      "rtl/ecd_clock_mux.sv",
-      "rtl/ecd_clock_reset.sv",
-      "rtl/ecd_core.sv",
-      "rtl/ecd_dac_output.sv",
-      "rtl/ecd_framer.sv",
-      "rtl/ecd_notch.sv",
-      "rtl/ecd_output_register.sv",
-      "rtl/ecd_register_file.sv",
-      "rtl/ecd_resampler.sv",
-      "rtl/ecd_reset_bypass.sv",
-      "rtl/ecd_reset_sync.sv",
-      "rtl/ecd_scan_gate.sv",
-      "rtl/ecd_spi_slave.sv",
-      "rtl/ecd_sram_512x64.sv",
-      "rtl/ecd_sync.sv",
       "model/ecd_model_pkg.sv",
-      "tb/ecd_chip_tb.sv"
+      "tb/ecd_frontend_tb.sv"
     ],
     "inc": [],
     "data": [],
-    "instance": "dut.u_core.u_frontend",
     "plusargs": [
-      "+test=workload",
-      "+test=resets",
-      "+test=registers",
-      "+test=index",
-      "+test=conflicts",
-      "+test=dense"
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=saturation +seed=3",
+      "+test=resets +seed=4",
+      "+test=registers +seed=5"
     ]
   },
   "spec": [
