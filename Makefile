@@ -8,6 +8,7 @@ include tools/tools.mk
 include flow/flow.mk
 include scripts/checks.mk
 include tools/own_checks.mk
+include eco/eco.mk
 
 LEVELS := frontend chip
 UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb
@@ -73,12 +74,16 @@ equiv: $(addprefix equiv-,$(LEVELS))
 ci:
 	@bash scripts/ci.sh
 
-# everything from a clean checkout: both levels to GDS, the whole sign-off of each and the own checks
+# everything from a clean checkout: both levels and the late change's ECO to GDS, the whole sign-off
+# of each and the own checks; SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change
+SIGNOFF_OPTIONS ?=
 signoff:
 	$(MAKE) flow
+	$(MAKE) eco-layout eco-gds
 	@status=0; \
-	$(SIGNOFF) run signoff/frontend.toml -j $(SIGNOFF_JOBS) || status=1; \
-	$(SIGNOFF) run signoff/chip.toml -j $(SIGNOFF_JOBS) || status=1; \
+	$(SIGNOFF) run signoff/frontend.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(SIGNOFF) run signoff/chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
+	$(SIGNOFF) run signoff/eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
 

@@ -99,7 +99,8 @@ the same form (S1 to S4).
      - high
      - Specified for the late change: zero disables, the reset value is zero, and the field returns to zero
        at every background clear and datapath reset.
-     - not built yet: the case is in the test plan of the late change
+     - late change only: the patched chip bench's ``threshold`` run (a clear with the threshold set, then
+       learning) and the patched notch unit bench
    * - S4
      - A probe resting on a bin boundary crosses it both ways many times a second and overwrites the
        background with its present signal.
