@@ -125,8 +125,10 @@ GDS_chip := $(addprefix $(PLATFORM_DIR)/gds/,sg13g2_stdcell.gds sg13g2_io.gds bo
 flow-final: $(BUILD_DIR)/frontend/final.odb $(BUILD_DIR)/chip/final.odb
 flow-gds: $(BUILD_DIR)/frontend/final/ecd_frontend.gds $(BUILD_DIR)/chip/final/ecd_chip.gds
 
+# a level can name in GDS_PREREQUISITES_level the part of its GDS views that make may rebuild
 define flow_stream
-$(BUILD_DIR)/$(1)/final/$(2).stream.gds: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/lib/stream.py $(GDS_$(1))
+$(BUILD_DIR)/$(1)/final/$(2).stream.gds: $(BUILD_DIR)/$(1)/final.odb $(FLOW_DIR)/lib/stream.py \
+    $(if $(filter undefined,$(origin GDS_PREREQUISITES_$(1))),$(GDS_$(1)),$(GDS_PREREQUISITES_$(1)))
 	@$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/stream.py -rd def=$(BUILD_DIR)/$(1)/final/$(2).def \
 	  -rd lefs="$(LEFS_$(1))" -rd gds="$(GDS_$(1))" -rd tech=$(PLATFORM_DIR)/sg13g2.lyt \
 	  -rd map=$(PLATFORM_DIR)/sg13g2.map -rd out=$$@ > $(BUILD_DIR)/$(1)/stream.log 2>&1 \
@@ -138,16 +140,20 @@ $(eval $(call flow_stream,chip,ecd_chip))
 $(BUILD_DIR)/frontend/final/ecd_frontend.gds: $(BUILD_DIR)/frontend/final/ecd_frontend.stream.gds
 	cp $< $@
 
-$(BUILD_DIR)/chip/final/ecd_chip.fill.gds: $(BUILD_DIR)/chip/final/ecd_chip.stream.gds $(FLOW_DIR)/lib/fill.py
-	@$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/fill.py -rd input=$< -rd out=$@ -rd seal_ring=70 \
-	  > $(BUILD_DIR)/chip/fill.log 2>&1 || { tail -n 3 $(BUILD_DIR)/chip/fill.log; rm -f $@; exit 1; }
+# metal fill and seal ring of a chip level, the frozen one or its ECO
+define flow_seal
+$(BUILD_DIR)/$(1)/final/ecd_chip.fill.gds: $(BUILD_DIR)/$(1)/final/ecd_chip.stream.gds $(FLOW_DIR)/lib/fill.py
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/fill.py -rd input=$$< -rd out=$$@ -rd seal_ring=70 \
+	  > $(BUILD_DIR)/$(1)/fill.log 2>&1 || { tail -n 3 $(BUILD_DIR)/$(1)/fill.log; rm -f $$@; exit 1; }
 
-$(BUILD_DIR)/chip/final/ecd_chip.gds: $(BUILD_DIR)/chip/final/ecd_chip.fill.gds
-	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000.0 }' $(BUILD_DIR)/chip/final/ecd_chip.def); \
+$(BUILD_DIR)/$(1)/final/ecd_chip.gds: $(BUILD_DIR)/$(1)/final/ecd_chip.fill.gds
+	@size=$$$$(awk '/^DIEAREA/ { print $$$$7 / 1000.0 }' $(BUILD_DIR)/$(1)/final/ecd_chip.def); \
 	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
-	$(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
-	  -rd width=$$size -rd height=$$size > $(BUILD_DIR)/chip/sealring.log 2>&1 \
-	  || { tail -n 3 $(BUILD_DIR)/chip/sealring.log; rm -f $@; exit 1; }
+	$(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$$< -rd output=$$@ \
+	  -rd width=$$$$size -rd height=$$$$size > $(BUILD_DIR)/$(1)/sealring.log 2>&1 \
+	  || { tail -n 3 $(BUILD_DIR)/$(1)/sealring.log; rm -f $$@; exit 1; }
+endef
+$(eval $(call flow_seal,chip))
 
 $(BUILD_DIR)/frontend/figures.tcl: $(BUILD_DIR)/frontend/floorplan.odb
 	@test -f $@
@@ -181,3 +187,5 @@ $(BUILD_DIR)/%/check_floorplan.rpt: $(BUILD_DIR)/%/place.odb scripts/check_floor
 	  || { grep -h '^FAIL' $@.new; tail -n 2 $(BUILD_DIR)/$*/check_floorplan.log; exit 1; }
 	@mv $@.new $@
 	@echo "$*: floorplan checks passed"
+
+include $(FLOW_DIR)/eco.mk
