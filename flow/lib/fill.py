@@ -47,12 +47,26 @@ die = pya.Region(top.bbox()).sized(-um(float(seal_ring) + 5.0))
 open_area = die - pad_area - sram_area
 upper_area = die - pad_area
 
+# The I/O cells draw little Metal2 (0 to 10% in most of them), and the pad ring
+# is half of the die, so Metal2 missed its global minimum of 35% (32.4%) and the
+# 800 um windows along the edges their 25%. Metal2 fill therefore also goes into
+# the I/O cells, clear of their own Metal2, but not under the bond pads.
+bond_area = pya.Region()
+for instance in top.each_inst():
+    if layout.cell(instance.cell_index).name.startswith("bondpad"):
+        bond_area.insert(instance.bbox())
+metal2_area = die - sram_area - bond_area
+
 # metal fill by layer: squares as (pitch, side), the large ones first and the
 # small ones in the gaps they leave, the space to drawn metal (the rule's
-# 0.42 um, 3 um on the top metals) and the area open to it
+# 0.42 um, 3 um on the top metals) and the area open to it. Metal1 and Metal2
+# pack their squares at the fill's own minimum space, since the partition's
+# cells leave them little room: at a 1.2 um space the 800 um windows over the
+# partition reached 25.1% Metal2 against a minimum of 25%, and Metal1 36.3%
+# globally against 35%.
 tiles = [
-    ("Metal1", 8, [(5.2, 4.0), (2.44, 1.6), (1.84, 1.0)], 0.42, open_area),
-    ("Metal2", 10, [(5.2, 4.0), (2.44, 1.6), (1.84, 1.0)], 0.42, open_area),
+    ("Metal1", 8, [(4.42, 4.0), (2.02, 1.6), (1.42, 1.0)], 0.42, open_area),
+    ("Metal2", 10, [(4.42, 4.0), (2.02, 1.6), (1.42, 1.0)], 0.42, metal2_area),
     ("Metal3", 30, [(5.2, 4.0), (2.44, 1.6), (1.84, 1.0)], 0.42, open_area),
     ("Metal4", 50, [(5.2, 4.0), (2.44, 1.6), (1.84, 1.0)], 0.42, open_area),
     ("Metal5", 67, [(5.2, 4.0), (2.44, 1.6), (1.84, 1.0)], 0.42, upper_area),
@@ -75,7 +89,9 @@ def fill(name, pitch, parts, region):
 
 
 for name, layer, sizes, space, area in tiles:
-    region = area - shapes(layer, 0, pads if area is upper_area else hard).sized(um(space))
+    # the pads' own metal counts as drawn metal on the layers that fill beside or inside them: bond
+    # pads and I/O cells draw the upper metals up to their outlines
+    region = area - shapes(layer, 0, [] if area is upper_area else srams if area is metal2_area else hard).sized(um(space))
     for pitch, side in sizes:
         region = fill(f"{name}_{side:g}", pitch, [(layer, side, side)], region)
 
