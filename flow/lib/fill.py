@@ -89,9 +89,16 @@ def fill(name, pitch, parts, region):
 
 
 for name, layer, sizes, space, area in tiles:
-    # the pads' own metal counts as drawn metal on the layers that fill beside or inside them: bond
-    # pads and I/O cells draw the upper metals up to their outlines
-    region = area - shapes(layer, 0, [] if area is upper_area else srams if area is metal2_area else hard).sized(um(space))
+    # The pads' own metal counts as drawn metal on the layers that fill beside or inside them, because
+    # bond pads and I/O cells draw the upper metals up to their outlines. Where a macro's or pad's
+    # shapes are left out for speed, its outline is kept at the rule's space instead: the SRAMs draw
+    # Metal2 at their edges, which fill packed at the minimum space would otherwise reach.
+    if area is upper_area:
+        region = area - shapes(layer, 0, []).sized(um(space))
+    elif area is metal2_area:
+        region = area - sram_area.sized(um(space)) - shapes(layer, 0, srams).sized(um(space))
+    else:
+        region = area - (pad_area + sram_area).sized(um(space)) - shapes(layer, 0, hard).sized(um(space))
     for pitch, side in sizes:
         region = fill(f"{name}_{side:g}", pitch, [(layer, side, side)], region)
 
