@@ -175,9 +175,18 @@ Clocks
      - port ``clk``, through every test-mode clock mux
      - 40 ns
 
-``clk`` enters at the south pad next to the south-west corner. One tree serves the top level, the SRAM clock
-pins and the partition's clock pin, so that the insertion delay from the pad stays within 3.5 ns and the
-skew within 0.6 ns over all ``core_clk`` sinks of both levels, measured flat.
+``clk`` enters at the south pad next to the south-west corner, while most sinks lie in the bands between
+the SRAM rows, up to 3 mm away. The top of the tree is therefore built from the floorplan. Two root buffers
+beside the pad drive one branch per region: the south-west block, the west channel, the partition's clock
+pin (on the partition's south edge, facing the pad), band 1, and the halves of bands 2 and 3 over each SRAM
+column. Each branch is a chain of large buffers every 500 um along the channels (east along the core's
+south edge, north in the channel between the partition and the first SRAM column, then east into its band)
+to a tap at the middle of its region's sinks, and an ordinary clock tree is built below each tap. Delay at
+the start of the early branches brings every region's mean arrival to the latest one, first on estimated
+wires and again on the extracted ones. The partition's registers count with the arrival at its pin plus
+their own tree, 1.64 to 1.78 ns at the slow corner. The test inputs of the clock muxes have a branch of their
+own. Insertion from the pad stays within 3.5 ns and the skew within 0.6 ns over all ``core_clk`` sinks of
+both levels, measured flat.
 
 ``adc_clk`` and ``spi_clk`` are asynchronous to the core. Every crossing is a two-flop synchronizer or a held
 word qualified by one, bounded by a maximum delay of at most 8.5 ns. The ADC FIFO's Gray pointers cross
@@ -203,6 +212,11 @@ level; their release is timed as recovery too and is harmless, because ``spi_scl
 frames. While ``test_mode`` is high, every
 asynchronous reset is taken from the ``rst_n`` pad through a mux after its synchronizer or register bit, so
 shift mode holds them inactive by case analysis.
+
+The datapath reset reaches 2,910 reset pins of the top and the partition's ``rst_n``. Its release register
+and test bypass sit beside the partition's reset pin, which a root buffer drives together with a buffer
+tree of its own: leaves of 8 reset pins (the cells' fanout limit) and four branches a buffer above them,
+seven levels in all. The release is timed as recovery and removal with the clocks' margins.
 
 Memories
 --------
