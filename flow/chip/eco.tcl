@@ -322,12 +322,47 @@ detailed_placement
 improve_placement
 unlock $locked
 
-# Each pin takes the copy of its signal with the nearest pin. A copy counts
-# 100 um further for each new load it already took, so that a cluster of new
-# cells does not pile onto one leaf of a clock, reset or scan enable tree.
+# Each pin takes the copy of its signal with the nearest pin, among the leaves
+# that stay within the cells' fanout limit of 8 with it. A clock pin takes only
+# a leaf that drives flip-flops alone, since a leaf of clock gates or SRAMs is a
+# level earlier than the flip-flops, and a far leaf of a clock or reset tree
+# would make repair chain buffers along the wire.
 set taken [dict create]
-proc nearest_net {here candidates} {
+proc leaf_fits {net clock_pin} {
+  global taken
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[$master getType] eq "CORE_ANTENNACELL"} {
+      continue
+    }
+    if {$clock_pin && ([$master getType] eq "BLOCK" || [string match *lgcp* [$master getName]])} {
+      return 0
+    }
+    incr loads
+  }
+  if {[dict exists $taken $net]} {
+    incr loads [dict get $taken $net]
+  }
+  return [expr {$loads < 8}]
+}
+
+proc nearest_net {here candidates {clock_pin 0}} {
   global taken dbu
+  if {[llength $candidates] > 8} {
+    set fitting {}
+    foreach net $candidates {
+      if {[leaf_fits $net $clock_pin]} {
+        lappend fitting $net
+      }
+    }
+    if {$fitting ne {}} {
+      set candidates $fitting
+    }
+  }
   set best ""
   foreach net $candidates {
     set cost ""
@@ -346,9 +381,6 @@ proc nearest_net {here candidates} {
     if {$cost eq ""} {
       continue
     }
-    if {[dict exists $taken $net]} {
-      set cost [expr {$cost + 100 * $dbu * [dict get $taken $net]}]
-    }
     if {$best eq "" || $cost < $best_cost} {
       set best $net
       set best_cost $cost
@@ -363,10 +395,78 @@ foreach choice $choices {
   if {[llength $candidates] == 1} {
     continue
   }
-  set best [nearest_net [pin_point $iterm] $candidates]
-  if {$best ne [$iterm getNet]} {
+  # the pin leaves its first net before the choice, or it would count as its own nearest pin
+  set here [pin_point $iterm]
+  set first [$iterm getNet]
+  $iterm disconnect
+  set best [nearest_net $here $candidates [expr {[[$iterm getMTerm] getName] eq "CLK"}]]
+  $iterm connect $first
+  if {$best ne $first} {
     $iterm disconnect
     $iterm connect $best
+  }
+}
+
+# The clock and reset pins of new flip-flops go on the nearest leaf of their
+# whole tree that has room, whichever copy of the signal the patch named: the
+# tree is found from the pin's net up through its buffers to the root and back
+# down to the nets that drive no buffer.
+proc tree_buffer {inst} {
+  return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc tree_leaves {net} {
+  while {1} {
+    set source [driver $net]
+    if {$source eq "NULL" || ![tree_buffer [$source getInst]]} {
+      break
+    }
+    set net [[[$source getInst] findITerm A] getNet]
+  }
+  set leaves {}
+  set front [list $net]
+  while {$front ne {}} {
+    set net [lindex $front 0]
+    set front [lrange $front 1 end]
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal] && [tree_buffer [$iterm getInst]]} {
+        set leaf 0
+        lappend front [[[$iterm getInst] findITerm X] getNet]
+      }
+    }
+    if {$leaf} {
+      lappend leaves $net
+    }
+  }
+  return $leaves
+}
+
+set tree_cache [dict create]
+foreach inst $added {
+  foreach pin {CLK RESET_B} {
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {![dict exists $tree_cache [$net getName]]} {
+      set leaves [tree_leaves $net]
+      foreach leaf $leaves {
+        dict set tree_cache [$leaf getName] $leaves
+      }
+      dict set tree_cache [$net getName] $leaves
+    }
+    set leaves [dict get $tree_cache [$net getName]]
+    if {[llength $leaves] <= 8} {
+      continue
+    }
+    dict incr taken $net -1
+    set here [pin_point $iterm]
+    $iterm disconnect
+    set best [nearest_net $here $leaves [expr {$pin eq "CLK"}]]
+    $iterm connect $best
+    dict set touched_nets [$best getName] 1
   }
 }
 
