@@ -102,6 +102,7 @@ dict for {region iterms} $loads {
     [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] [llength $places]]
 }
 detailed_placement
+global_connect
 
 # the tree builder works below the taps: for it alone, each tap is a clock of its
 # own, and the divided clocks start at their muxes

@@ -136,3 +136,6 @@ if {[llength $partition_pins] == 1} {
 set_dont_touch [get_nets [lmap net [concat $root_net $reset_nets] {$net getName}]]
 puts [format "reset tree: %d reset pins and %d partition pin under %d buffers, %d levels; %d buffers of placement removed" \
   [llength $loads] [llength $partition_pins] [llength $reset_buffers] $reset_depth $removed]
+
+# supplies of the new buffers
+global_connect
