@@ -96,3 +96,13 @@ eco-scan: $(ECO_CHIP)/final.odb
 	@$(MAKE) --no-print-directory check-scan-shift CHECKS_DIR=$(BUILD_DIR)/eco/checks \
 	  CHECK_DEF_chip=$(ECO_CHIP)/final/ecd_chip.def SIGNOFF_OUT_chip=$(BUILD_DIR)/eco/signoff \
 	  CHECK_SCAN_REPORTS="$(BUILD_DIR)/frontend/scan_chains.rpt $(ECO_CHIP)/scan_chains.rpt"
+
+# the project's own checks on the ECO's layout: its extraction from the ECO's sign-off run, the frozen
+# partition, the patched RTL and netlist for the four-state run
+.PHONY: eco-own-checks
+eco-own-checks: $(ECO_CHIP)/final.odb
+	@$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/eco/checks \
+	  CHECK_DEF_chip=$(ECO_CHIP)/final/ecd_chip.def SIGNOFF_OUT_chip=$(BUILD_DIR)/signoff/eco \
+	  CHECK_SCAN_REPORTS="$(BUILD_DIR)/frontend/scan_chains.rpt $(ECO_CHIP)/scan_chains.rpt" \
+	  RTL_FILES="$(ECO_SOURCES)" \
+	  FOUR_STATE_NETLISTS="$(BUILD_DIR)/frontend/synth/netlist.v $(ECO_PATCHED)"
