@@ -13,6 +13,13 @@ foreach {layer adjustment} $GLOBAL_ROUTING_ADJUSTMENT {
   set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# New cells and nets are named as the netlist reader names the frozen ones, with
+# escaped brackets (velocity\[12\]); a name with bare brackets was written to
+# the SPEF in a form that sign-off could not match to its nets.
+proc database_name {name} {
+  return [string map {[ \\[ ] \\]} [string map {\\[ [ \\] ]} $name]]
+}
+
 # names as the netlist writes them, with or without the escapes of brackets
 proc find_object {kind name} {
   global block
@@ -184,14 +191,14 @@ foreach line $lines {
       odb::dbInst_destroy $inst
     }
     net {
-      dict set new_nets [lindex $line 1] [odb::dbNet_create $block [lindex $line 1]]
+      dict set new_nets [lindex $line 1] [odb::dbNet_create $block [database_name [lindex $line 1]]]
     }
     add {
       lassign $line command name master scan
       if {$scan eq "scan"} {
         set master [dict get $SCAN_FLOPS $master]
       }
-      set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+      set inst [odb::dbInst_create $block [$db findMaster $master] [database_name $name]]
       lappend added $inst
       if {$scan eq "scan" || [lsearch -exact $SCAN_CLOCK_GATES $master] >= 0} {
         lappend scan_cells $inst
