@@ -9,11 +9,12 @@ include flow/flow.mk
 include scripts/checks.mk
 include tools/own_checks.mk
 include eco/eco.mk
+include flow/handoff.mk
 
 LEVELS := frontend chip
 UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb
 
-.PHONY: help ci lock function unit unit-sim synth place early equiv floorplan-check pictures clean signoff handoff
+.PHONY: help ci lock function unit unit-sim synth place early equiv floorplan-check pictures clean signoff
 
 help:
 	@echo "make ci          what CI runs: function checks, unit benches, synthesis, placement,"
@@ -23,6 +24,8 @@ help:
 	@echo "make place       both levels through detailed placement"
 	@echo "make early       sign-off's early checks of both placed levels"
 	@echo "make pictures    layout pictures of the placed levels"
+	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC and pad list of the frozen levels and"
+	@echo "                 of the late change's chip in build/handoff (after make signoff)"
 	@echo "make own-checks  the project's own sign-off scripts (flat timing, clock tree, utilization,"
 	@echo "                 scan shift, four-state run, encoder latency, electromigration)"
 
@@ -86,32 +89,6 @@ signoff:
 	$(SIGNOFF) run signoff/eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
 	$(MAKE) own-checks || status=1; \
 	exit $$status
-
-# hand-off views of both levels: GDS, LEF, Liberty of each corner, netlist, SPEF and SDC
-HANDOFF_DIR := $(BUILD_DIR)/handoff
-CHIP_VIEWS := $(addprefix $(BUILD_DIR)/chip/abstract/ecd_chip,.lef _fast.lib _typ.lib _slow.lib)
-
-$(CHIP_VIEWS) &: $(BUILD_DIR)/chip/final.odb $(FLOW_DIR)/lib/abstract.tcl
-	@mkdir -p $(BUILD_DIR)/chip/abstract
-	@for corner in fast typ slow; do \
-	  LEVEL=chip STAGE=abstract VIEW_CORNER=$$corner FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) \
-	  RESULTS=$(BUILD_DIR)/chip PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE=$(SDC_chip) \
-	  STAGE_INPUT=$(BUILD_DIR)/chip/final.odb CLOCK_TREE_BUILT=1 \
-	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(FLOW_DIR)/lib/abstract.tcl \
-	    > $(BUILD_DIR)/chip/abstract_$$corner.log 2>&1 \
-	    || { echo "chip views: failed, see $(BUILD_DIR)/chip/abstract_$$corner.log"; exit 1; }; \
-	done
-
-handoff: flow-gds $(CHIP_VIEWS)
-	rm -rf $(HANDOFF_DIR)
-	@for level in $(LEVELS); do \
-	  mkdir -p $(HANDOFF_DIR)/$$level/sdc; \
-	  cp $(BUILD_DIR)/$$level/final/ecd_$$level.gds $(BUILD_DIR)/$$level/final/ecd_$$level.v \
-	    $(BUILD_DIR)/$$level/final/ecd_$$level.spef $(BUILD_DIR)/$$level/abstract/ecd_$$level.lef \
-	    $(BUILD_DIR)/$$level/abstract/ecd_$${level}_*.lib $(HANDOFF_DIR)/$$level/ || exit 1; \
-	  cp constraints/$${level}_*.sdc constraints/margins.sdc $(HANDOFF_DIR)/$$level/sdc/ || exit 1; \
-	done
-	@ls -R $(HANDOFF_DIR)
 
 clean:
 	rm -rf $(BUILD_DIR)/*

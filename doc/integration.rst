@@ -1,9 +1,11 @@
 Integration notes
 =================
 
-Nouadhibou-ECD is delivered as a complete die with its pad ring, for the 72-lead QFN of the part it
-replaces. These notes give the pad list, what the board must provide, the bring-up sequence and the
-hand-off views. The pins and registers are specified in the Interface document.
+Nouadhibou-ECD is delivered as a complete die with its pad ring, seal ring and fill, for the 72-lead QFN of
+the part it replaces. Two layouts exist: the frozen design, as signed off, and the late change, built as an
+ECO on the frozen chip. Both have the same die, pads, pins and timing constraints, and at the pins they
+differ only in the register field described under Late change. Pins and registers are specified in the
+Interface document, the structure and clocking in the Specification.
 
 Pad list
 --------
@@ -28,39 +30,316 @@ and I/O supplies 3.3 V (``IOVDD``, ``IOVSS``).
      - ``VDD``, ``VSS``, ``IOVDD``, ``IOVSS``, ``spi_sclk``, ``spi_cs_n``, ``spi_mosi``, ``spi_miso``, ``irq``,
        ``VDD``, ``VSS``, ``out_d[0]`` to ``out_d[3]``, ``out_clk``, ``IOVDD``, ``IOVSS``
 
+Die pads are numbered counter-clockwise as seen from above, from 1 at the west end of the south side: south
+1 to 18, east 19 to 36, north 37 to 54 (east to west) and west 55 to 72 (north to south). The bond pads are
+70 um square at a pitch of 129 um, centred 105 um inside the die edge. The hand-off's pad list (Hand-off
+files) gives each pad's number, side, name, direction, cell, supply domain and bond pad centre as found in
+the layout, and ``make handoff`` fails if the layout's order or names differ from the table above.
+
 The supply pad instances are named after their side (``u_pad_vdd_south0`` and so on), and the signal pads
-after their port (``u_pad_clk``, ``gen_pad_adc_d[3].u_pad``). Inputs use ``sg13g2_IOPadIn`` and outputs
-``sg13g2_IOPadOut16mA``.
+after their port (``u_pad_clk``, ``gen_pad_adc_d[3].u_pad``). Inputs use ``sg13g2_IOPadIn``, CMOS inputs
+without pull resistors, and outputs ``sg13g2_IOPadOut16mA``.
 
-Board
------
-
-* ``clk`` is the 117.5 MHz core clock. Everything else is timed from it except the ADC data clock and the
-  SPI clock.
-* The ADC is clocked from ``smp_clk`` (19.58 MHz) and returns its data on ``adc_dclk`` at twice that rate,
-  coil 0 with ``adc_frame`` high and coil 1 with it low. Data must be valid from 11.5 ns to 2 ns before the
-  rising edge of ``adc_dclk`` at the pin.
-* The DAC takes ``dac_d`` on the rising edge of ``smp_clk``; the chip leaves it 20 ns of setup.
-* The receiver of the output port samples ``out_d`` on the rising edge of ``out_clk``; the chip leaves it
-  15 ns of setup.
-* Loads of up to 8 pF on data outputs and 10 pF on ``smp_clk`` and ``out_clk`` are allowed for.
-* ``test_mode`` and ``scan_en`` must be tied low on the board, and ``scan_in`` may be tied low.
-
-Bring-up
+Supplies
 --------
 
-1. Hold ``rst_n`` low for at least 4 cycles of ``clk`` with ``clk`` running, then release it. ``smp_clk``
-   and ``out_clk`` start at once.
-2. Read ``ID`` (0xECD0_0104 with four tones) to check the SPI link.
-3. Set ``CONTROL.DP_RESET`` and ``CONTROL.ADC_RESET``, program the frontend's ``FTW``, ``AMPLITUDE`` and
-   ``REFERENCE`` registers and the chip's ``TRACKER`` and ``NOTCH`` fields.
-4. Clear ``CONTROL.ADC_RESET``, read ``ADC_TIMING.ARRIVAL_CYCLE`` and set ``READ_CYCLE`` two or more
-   cycles after it (modulo 6).
-5. Clear ``CONTROL.DP_RESET`` and set ``OUT_ENABLE`` and ``NOTCH_ENABLE``. The release starts a background
-   clear, and the first qualified index aligns the angle reference and starts another.
+.. list-table::
+   :header-rows: 1
 
-Hand-off views
+   * - Supply
+     - Domain
+     - Pads
+     - Cell
+   * - ``VDD``
+     - core, 1.2 V
+     - 6
+     - ``sg13g2_IOPadVdd``
+   * - ``VSS``
+     - core, ground
+     - 6
+     - ``sg13g2_IOPadVss``
+   * - ``IOVDD``
+     - I/O, 3.3 V
+     - 4
+     - ``sg13g2_IOPadIOVdd``
+   * - ``IOVSS``
+     - I/O, ground
+     - 4
+     - ``sg13g2_IOPadIOVss``
+
+The core grid is a ring fed from the supply pads, and the pad ring carries both domains, so every supply
+pad must be bonded. Signal pads switch at the I/O supply. The sign-off times three corners:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``VDD``
+     - ``IOVDD``
+     - Temperature
+   * - fast
+     - 1.32 V
+     - 3.6 V
+     - -40 C
+   * - typ
+     - 1.20 V
+     - 3.3 V
+     - 25 C
+   * - slow
+     - 1.08 V
+     - 3.0 V
+     - 125 C
+
+Clocks
+------
+
+``clk`` is the 117.5 MHz core clock (8.5106 ns). ``adc_dclk`` (39.17 MHz) and ``spi_sclk`` (up to 12.5 MHz)
+are asynchronous to it and are used only for their own interfaces. The chip forwards two clocks derived
+from ``clk``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Frequency
+     - Waveform
+     - Use
+   * - ``smp_clk``
+     - ``clk`` / 6, 19.583 MHz
+     - high in slot cycles 0 to 2, low in 3 to 5
+     - conversion clock of the ADC and word clock of the DAC
+   * - ``out_clk``
+     - ``clk`` / 4, 29.375 MHz
+     - high in output cycles 0 and 1, low in 2 and 3
+     - clock of the output port
+
+Both come from divider registers through a test-mode clock mux. They stop low in the chip reset and start with
+a full high phase on the third rising edge of ``clk`` after ``rst_n`` rises: two edges for the reset
+synchronizer and one to open slot cycle 0. Every other reset leaves them running. The ADC returns its words on
+``adc_dclk`` at twice the ``smp_clk`` rate, coil 0 with ``adc_frame`` high and coil 1 with it low (Interface,
+Datapath arithmetic).
+
+Timing at the pins
+------------------
+
+All figures hold at the pins, with loads of 8 pF on every data output (``dac_d``, ``out_d``, ``spi_miso``,
+``irq``, ``scan_out``) and 10 pF on ``smp_clk`` and ``out_clk``. These loads lie above the output pads'
+Liberty limit of 2.1 pF but within their delay tables, which reach 15 pF. A larger board load is not
+covered by the sign-off.
+
+Inputs must change no earlier than the minimum and be settled by the maximum, both counted from the rising
+edge of their clock at its pin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Clock
+     - Minimum
+     - Maximum
+   * - ``adc_d[13:0]``, ``adc_frame``
+     - ``adc_dclk``
+     - 2.0 ns
+     - 11.5 ns
+   * - ``spi_mosi``, ``spi_cs_n``
+     - ``spi_sclk``
+     - 0 ns
+     - 35.0 ns
+
+Outputs change just after the rising edge of their clock and are sampled by the receiver on the next one.
+The chip leaves the receiver at least the setup time below before that edge, and holds the output until it
+(zero hold):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Clock
+     - Setup left to the receiver
+   * - ``dac_d[13:0]``
+     - ``smp_clk``
+     - 20.0 ns
+   * - ``out_d[3:0]``
+     - ``out_clk``
+     - 15.0 ns
+   * - ``spi_miso``
+     - ``spi_sclk``
+     - 35.0 ns
+
+The remaining pins have no clock at the board:
+
+* ``enc_a``, ``enc_b`` and ``enc_z`` each pass a two-flop synchronizer, and the path from each pad to its
+  first stage is held within 2.5 ns. A change of ``enc_a`` and ``enc_b`` in the same core cycle counts as an
+  encoder error, not a step (Interface, Datapath arithmetic, Angle tracker).
+* ``rst_n`` is asserted asynchronously. Its release reaches the reset synchronizers and the SPI request
+  toggles within 6.0 ns of the pad.
+* ``irq`` is a level from a register, at the pin within 8.5 ns of the clock edge at that register.
+
+Reset and bring-up
+------------------
+
+``rst_n`` clears every register at once. Each clock domain leaves the reset on the second edge of its own
+clock after the release, so the ADC side leaves it only once ``adc_dclk`` runs. Hold ``rst_n`` low for at
+least 12 cycles of ``clk`` with ``clk`` running, the shortest chip reset in the chip bench. The
+register-controlled resets are described in the Interface document (Resets).
+
+1. Release ``rst_n``. ``smp_clk`` and ``out_clk`` start, and the datapath runs with its registers at their
+   reset values.
+2. Read ``ID`` (0xECD0_0104 with four tones) to check the SPI link. A frame whose first rising edge of
+   ``spi_sclk`` comes before the core leaves the reset is ignored.
+3. Set ``CONTROL.DP_RESET`` and ``CONTROL.ADC_RESET``, then program the frontend's ``FTW``, ``AMPLITUDE`` and
+   ``REFERENCE`` registers and the chip's ``TRACKER`` and ``NOTCH`` fields. The frontend's registers survive
+   the datapath reset.
+4. Clear ``CONTROL.ADC_RESET``, read ``ADC_TIMING.ARRIVAL_CYCLE`` and set ``READ_CYCLE`` at least two slot
+   cycles after it, modulo 6.
+5. Clear ``CONTROL.DP_RESET`` and set ``OUT_ENABLE`` and ``NOTCH_ENABLE``. The release starts a background
+   clear (``STATUS.CLEAR_BUSY``), and the first qualified index aligns the angle reference
+   (``STATUS.REF_VALID``) and starts another.
+6. Only in the late change, set ``NOTCH.THRESHOLD`` once the background has settled (Late change).
+
+Register access
+---------------
+
+The host is an SPI master in mode 0 at up to 12.5 MHz. A frame starts with ``spi_cs_n`` falling, carries
+one register, most significant bit first, and ends with ``spi_cs_n`` high, which also clears the slave's bit
+counter. A write frame has 40 bits: a 0, the 7-bit address and 32 bits of data, and takes effect only once
+its last bit has been sampled. A read frame has 48 bits: a 1, the address, a turnaround byte and 32 bits
+of data on ``spi_miso``, which is low outside the read data. Addresses 0x00 to 0x3F are the chip's
+registers and 0x40 to 0x7F the frontend's. Frames, register map and conflicts are in the Interface document
+(Register access by SPI, Chip registers, Frontend registers).
+
+``irq`` is a registered level, high while any sticky event of ``STATUS`` is set with its bit in
+``IRQ_ENABLE``. Writing 1 to the event's bit of ``STATUS`` clears it.
+
+Test mode and scan
+------------------
+
+In functional use ``test_mode`` and ``scan_en`` must be tied low on the board and ``scan_in[1:0]`` tied
+low, since the inputs have no pull resistors. ``scan_out[1:0]`` are then held low and may be left open.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``test_mode``
+     - ``scan_en``
+     - Mode
+   * - 0
+     - 0
+     - functional use
+   * - 1
+     - 1
+     - shift: every scan flip-flop takes its scan input and every clock gate is open
+   * - 1
+     - 0
+     - capture: flip-flops take their functional inputs
+
+While ``test_mode`` is high, every clock mux selects ``clk`` (so ``smp_clk`` and ``out_clk`` follow it),
+every asynchronous reset follows the ``rst_n`` pad directly, the SRAMs are held idle and the scan outputs
+are enabled. The constraints time two modes, func and shift. In shift, ``clk`` runs at up to 25 MHz (40 ns)
+and ``rst_n`` is held high. ``scan_in``, ``adc_d``, ``adc_frame``, ``spi_mosi`` and ``spi_cs_n`` change 0 to
+16 ns after the rising edge of ``clk``, and ``scan_out`` and ``spi_miso`` (against ``clk``), ``dac_d``
+(against ``smp_clk``) and ``out_d`` (against ``out_clk``) leave the tester 16 ns of setup and zero hold.
+
+Each chain runs from ``scan_in[i]`` through a segment of the frontend and then through the chip's own
+flip-flops in placement order to ``scan_out[i]``. The chain lengths come from the layouts' scan reports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Frontend
+     - Chip, frozen
+     - Chip, late change
+     - Total, frozen
+     - Total, late change
+   * - 0
+     - 2,700
+     - 1,811
+     - 1,828
+     - 4,511
+     - 4,528
+   * - 1
+     - 2,700
+     - 1,810
+     - 1,826
+     - 4,510
+     - 4,526
+
+Late change
+-----------
+
+The late change gives ``NOTCH.THRESHOLD`` (bits 31:16) a meaning. It changes no pin, pad or timing
+constraint, and with ``THRESHOLD`` at 0 the ECO behaves exactly as the frozen design at every pin. In the
+frozen design the field reads 0 and ignores writes, so writing a nonzero value outside the datapath reset
+and reading it back tells the two apart.
+
+``THRESHOLD`` is unsigned, 16 bits, 0 at reset, and 0 disables it. A bin whose largest output residual
+magnitude exceeds it keeps its background unchanged, while its residuals, record, timing and status are as
+before. The field returns to 0 at the chip reset, in every cycle with ``CONTROL.DP_RESET`` set, and in the
+cycle after every background clear request (a write of ``BG_CLEAR``, a datapath reset release or an index
+realignment). The host must therefore write it after the background has settled following every clear,
+and a write during the datapath reset is lost. The exact rule is specified in the Interface document (Late
+change: residual threshold).
+
+Hand-off files
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``: GDS, LEF, Liberty of each corner,
-the final netlist, SPEF and the SDC of each mode.
+``make handoff`` writes the hand-off into ``build/handoff/`` after ``make signoff``. It takes the frozen
+levels from the flow's results and the chip of the late change from the ECO's results, as they stand: it
+never starts the flow or the ECO, and writes only the chip's LEF and Liberty views itself. It writes three
+folders:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Folder
+     - Contents
+   * - ``frozen/frontend``
+     - the hardened partition ``ecd_frontend``
+   * - ``frozen/chip``
+     - the chip ``ecd_chip`` with the partition as a macro
+   * - ``eco/chip``
+     - the chip after the late change
+
+The late change leaves the frontend untouched: the ECO's chip places the same partition and reads the views
+of ``frozen/frontend``, so there is no frontend folder for it. Each folder holds these files (``ecd_LEVEL``
+is the design):
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``ecd_LEVEL.gds``
+     - final layout; the chip's holds the pad ring, SRAMs, partition, metal fill and seal ring
+   * - ``ecd_LEVEL.lef``
+     - abstract in which every layer that the block routes on is closed over it
+   * - ``ecd_LEVEL_fast.lib``, ``_typ.lib``, ``_slow.lib``
+     - timing model at each corner of Supplies, each written in a router session of its own from the flow's
+       constraints without their driving cells and from the flow's extraction
+   * - ``ecd_LEVEL.v``
+     - final netlist; the chip's names ``ecd_frontend``, the SRAM macros and the pad cells as cells
+   * - ``ecd_LEVEL_fast.spef``, ``_typ.spef``, ``_slow.spef``
+     - parasitics of each corner
+   * - ``sdc/ecd_LEVEL_func.sdc``, ``sdc/ecd_LEVEL_shift.sdc``
+     - constraints of each mode, with the files that they source written in place
+   * - ``pads.csv`` (chip folders)
+     - pad list: number, side, order on the side, name, direction, cell, supply domain, instance and bond
+       pad centre in um
+   * - ``README``, ``SHA256SUMS`` (top folder)
+     - the folders, the sign-off run that gave each folder's parasitics, the pad list comparisons and the
+       checksum of every file
+
+The router's extraction rules for the kit hold one corner, so the parasitics come from the sign-off's run
+of each level (frontend, chip and eco). That run extracts the final layout once with the kit's rules and
+writes each corner with the capacitance scaled (0.88 at fast, 1.12 at slow). ``make handoff`` takes them only
+from a run that read the same DEF and passed its parasitics check, and records the run in the README.
+
+The timing models leave out path exceptions that use ``-through`` or ``-to``, so they can be tighter than the
+layout. The frontend's constraints set their port budgets with the sign-off's SDC helper
+(``at_mean_arrival``), which they source from its installed path.
+
+``make handoff`` stops at the first folder that it can't complete and names the cause: a missing layout,
+GDS, view or sign-off run, a sign-off run of another layout or one whose parasitics check did not pass, or
+a pad list that differs from Pad list. The README and checksums are written only once every folder is
+complete.

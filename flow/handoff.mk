@@ -1,0 +1,156 @@
+# Hand-off of the frozen levels and of the late change's chip. PNR comes from
+# tools/tools.mk, the flow's variables from flow/flow.mk.
+
+# The layouts, their GDS and the frontend's views are read as they stand and are
+# no prerequisites, because a rule that reached the flow's stages would rebuild
+# a signed-off layout after any change of a flow script. make signoff builds
+# them, and a missing one stops the hand-off.
+
+HANDOFF_DIR := $(BUILD_DIR)/handoff
+HANDOFF_LOGS := $(BUILD_DIR)/handoff_logs
+HANDOFF_CORNERS := fast typ slow
+HANDOFF_MODES := func shift
+
+# sign-off's names of the corners, whose parasitics it extracts
+SIGNOFF_CORNER_fast := fast_1p32V_m40C
+SIGNOFF_CORNER_typ := typ_1p20V_25C
+SIGNOFF_CORNER_slow := slow_1p08V_125C
+
+# The late change leaves the frontend as it was signed off, so the ECO's chip
+# has no frontend of its own.
+HANDOFF_SETS := frozen/frontend frozen/chip eco/chip
+HANDOFF_LEVEL_frozen/frontend := frontend
+HANDOFF_LEVEL_frozen/chip := chip
+HANDOFF_LEVEL_eco/chip := chip
+HANDOFF_RESULTS_frozen/frontend := $(BUILD_DIR)/frontend
+HANDOFF_RESULTS_frozen/chip := $(BUILD_DIR)/chip
+HANDOFF_RESULTS_eco/chip := $(BUILD_DIR)/eco/chip
+HANDOFF_SIGNOFF_frozen/frontend ?= $(BUILD_DIR)/signoff/frontend
+HANDOFF_SIGNOFF_frozen/chip ?= $(BUILD_DIR)/signoff/chip
+HANDOFF_SIGNOFF_eco/chip ?= $(BUILD_DIR)/signoff/eco
+
+handoff_design = ecd_$(HANDOFF_LEVEL_$(1))
+handoff_final = $(addprefix $(HANDOFF_RESULTS_$(1))/final/$(call handoff_design,$(1)).,$(2))
+handoff_views = $(addprefix $(HANDOFF_RESULTS_$(1))/abstract/$(call handoff_design,$(1)),.lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib))
+handoff_outputs = $(addprefix $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)),.gds .v .lef \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
+  $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/sdc/$(call handoff_design,$(1))_$(mode).sdc) \
+  $(if $(filter chip,$(HANDOFF_LEVEL_$(1))),$(HANDOFF_DIR)/$(1)/pads.csv)
+
+define handoff_present
+@for file in $(1); do \
+  test -f $$file || { echo "handoff: $$file is missing; make signoff builds it"; exit 1; }; \
+done
+endef
+
+# views of a chip layout, frozen or ECO, one corner a session as for the frontend;
+# they are redone when the hash of the layout, the scripts or the views they read changes
+HANDOFF_SRAM_TYPICAL := $(BUILD_DIR)/flow/views/$(SRAM)_typ_1p20V_25C.lib
+handoff_view_inputs = $(call handoff_final,$(1),def spef) $(FRONTEND_VIEWS) $(FRONTEND_CLOCK) $(SRAM_VIEWS) \
+  $(HANDOFF_SRAM_TYPICAL)
+
+define chip_views
+$(HANDOFF_RESULTS_$(1))/abstract.key: FORCE | $(SRAM_VIEWS) $(HANDOFF_SRAM_TYPICAL)
+	$$(call handoff_present,$(HANDOFF_RESULTS_$(1))/final.odb $(call handoff_view_inputs,$(1)))
+	@mkdir -p $(HANDOFF_RESULTS_$(1))/abstract
+	@sha256sum $(FLOW_DIR)/lib/views.tcl $(FLOW_DIR)/lib/abstract.tcl $(FLOW_COMMON) $(FLOW_DIR)/chip/setup.tcl \
+	    $(SDC_chip) $(call handoff_view_inputs,$(1)) > $$@.files
+	@{ sed 's/ .*//' $$@.files; echo "$(PLATFORM_DIR)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "$(1) views: inputs changed"; fi
+
+$(call handoff_views,$(1)) &: $(HANDOFF_RESULTS_$(1))/abstract.key
+	@for corner in $(HANDOFF_CORNERS); do \
+	  LEVEL=chip STAGE=abstract VIEW_CORNER=$$$$corner FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) \
+	  RESULTS=$(HANDOFF_RESULTS_$(1)) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE=$(SDC_chip) \
+	  STAGE_INPUT=$(HANDOFF_RESULTS_$(1))/final.odb CLOCK_TREE_BUILT=1 \
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(FLOW_DIR)/lib/views.tcl \
+	    > $(HANDOFF_RESULTS_$(1))/abstract_$$$$corner.log 2>&1 \
+	    || { rm -f $(call handoff_views,$(1)); echo "$(1) views: failed, see $(HANDOFF_RESULTS_$(1))/abstract_$$$$corner.log"; exit 1; }; \
+	done
+endef
+$(eval $(call chip_views,frozen/chip))
+$(eval $(call chip_views,eco/chip))
+
+# pad list of a chip layout, compared with the document's
+pad_list = PAD_LEFS="$(LEFS_chip)" PAD_DEF=$(1) PAD_CSV=$(2) PAD_DOC=doc/integration.rst \
+  $(OPENROAD) -exit -no_splash scripts/pad_list.tcl
+
+# one folder: layout, views, netlist, parasitics of the sign-off's run, constraints of each mode
+define handoff_set
+.PHONY: handoff-$(subst /,-,$(1))
+handoff-$(subst /,-,$(1)): $(if $(filter chip,$(HANDOFF_LEVEL_$(1))),$(call handoff_views,$(1)))
+	$$(call handoff_present,$(call handoff_final,$(1),gds v def) $(call handoff_views,$(1)))
+	@rm -rf $(HANDOFF_DIR)/$(1) $(HANDOFF_LOGS)/$(1) $(HANDOFF_DIR)/README $(HANDOFF_DIR)/SHA256SUMS
+	@mkdir -p $(HANDOFF_DIR)/$(1)/sdc $(HANDOFF_LOGS)/$(1)
+	@cp $(call handoff_final,$(1),gds v) $(call handoff_views,$(1)) $(HANDOFF_DIR)/$(1)/
+	@$(PYTHON) scripts/handoff_spef.py --run $(HANDOFF_SIGNOFF_$(1)) --def $(call handoff_final,$(1),def) \
+	  --design $(call handoff_design,$(1)) --out $(HANDOFF_DIR)/$(1) \
+	  $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(SIGNOFF_CORNER_$(corner))) \
+	  > $(HANDOFF_LOGS)/$(1)/parasitics.txt || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
+	@for mode in $(HANDOFF_MODES); do \
+	  tclsh scripts/flatten_sdc.tcl constraints/$(HANDOFF_LEVEL_$(1))_$$$$mode.sdc \
+	    $(HANDOFF_DIR)/$(1)/sdc/$(call handoff_design,$(1))_$$$$mode.sdc || exit 1; \
+	done
+	$(if $(filter chip,$(HANDOFF_LEVEL_$(1))),@$(call pad_list,$(call handoff_final,$(1),def),$(HANDOFF_DIR)/$(1)/pads.csv) \
+	  > $(HANDOFF_LOGS)/$(1)/pads.log 2>&1; status=$$$$?; \
+	  grep -E '^(FAIL|pad list|Error)' $(HANDOFF_LOGS)/$(1)/pads.log | sed 's|^|$(1): |' | tee $(HANDOFF_LOGS)/$(1)/pads.txt; \
+	  exit $$$$status)
+endef
+$(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_set,$(set))))
+
+define HANDOFF_README
+Hand-off of Nouadhibou-ECD, written by make handoff (flow/handoff.mk).
+
+frozen/frontend  the hardened partition ecd_frontend, as signed off
+frozen/chip      the chip ecd_chip, as signed off, with ecd_frontend as a macro
+eco/chip         the chip after the late change (residual threshold, NOTCH.THRESHOLD),
+                 built as an ECO on frozen/chip
+
+The late change leaves the frontend untouched. eco/chip places the same partition
+and reads the views of frozen/frontend, so there is no eco/frontend.
+
+Each folder holds the GDS, the abstract LEF, Liberty at the fast, typ and slow
+corners (each written in a router session of its own), the final netlist, SPEF
+of each corner and the SDC of the func and shift modes. The chip folders also
+hold pads.csv, the pad list found in the layout by scripts/pad_list.tcl. The
+integration notes (Hand-off files) describe each file, and SHA256SUMS lists them.
+
+The SDC files are the committed constraints with the project files that they
+source written in place, by scripts/flatten_sdc.tcl. The frontend's constraints
+still source the sign-off's SDC helper, which sets their port budgets against
+the layout's mean clock arrival.
+
+The platform's extraction rules for the router hold one corner, so the SPEF of
+each corner is taken from the sign-off run named below, once the run is seen to
+have read the same DEF and passed its parasitics check.
+endef
+export HANDOFF_README
+
+.PHONY: handoff test-pad-list
+handoff: $(addprefix handoff-,$(subst /,-,$(HANDOFF_SETS)))
+	@missing=0; \
+	for file in $(foreach set,$(HANDOFF_SETS),$(call handoff_outputs,$(set))); do \
+	  test -s $$file || { echo "handoff: $$file is missing"; missing=1; }; \
+	done; \
+	test $$missing -eq 0 || exit 1
+	@{ printf '%s\n\n' "$$HANDOFF_README"; \
+	  echo "Repository at $$(git describe --always --dirty 2>/dev/null || echo 'no revision')."; \
+	  $(foreach set,$(HANDOFF_SETS),cat $(HANDOFF_LOGS)/$(set)/parasitics.txt;) \
+	  $(foreach set,$(HANDOFF_SETS),cat $(HANDOFF_LOGS)/$(set)/pads.txt 2>/dev/null;) \
+	  } | sed 's|$(HANDOFF_DIR)/||' > $(HANDOFF_DIR)/README
+	@cd $(HANDOFF_DIR) && find $(HANDOFF_SETS) -type f | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
+	@cd $(HANDOFF_DIR) && find . -type f | LC_ALL=C sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
+
+# the pad list of the frozen chip with two pads swapped must fail
+test-pad-list:
+	$(call handoff_present,$(BUILD_DIR)/chip/final/ecd_chip.def $(FRONTEND_VIEWS))
+	@mkdir -p $(HANDOFF_LOGS)
+	@sed '/^    - \(IO_BOND_\)\{0,1\}u_pad_enc_[ab] /{s/u_pad_enc_a /u_pad_enc_x /; s/u_pad_enc_b /u_pad_enc_a /; s/u_pad_enc_x /u_pad_enc_b /}' \
+	  $(BUILD_DIR)/chip/final/ecd_chip.def > $(HANDOFF_LOGS)/swapped.def
+	@! $(call pad_list,$(HANDOFF_LOGS)/swapped.def,$(HANDOFF_LOGS)/swapped.csv) > $(HANDOFF_LOGS)/test-pad-list.log 2>&1 \
+	  || { tail -n 5 $(HANDOFF_LOGS)/test-pad-list.log; echo "test-pad-list: the swapped pads passed"; exit 1; }
+	@grep -E '^(FAIL|pad list)' $(HANDOFF_LOGS)/test-pad-list.log
+	@grep -q '^FAIL south side, pad 5: enc_b in the layout, enc_a in the document' $(HANDOFF_LOGS)/test-pad-list.log \
+	  || { echo "test-pad-list: the swap was not found"; exit 1; }
+	@echo "test-pad-list: passed"

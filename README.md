@@ -70,7 +70,7 @@ Open, with figures in `signoff/pending`:
 | `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels |
 | `make flow` | both levels from RTL to GDS, with pictures and the floorplan checks |
 | `make signoff` | everything from a clean checkout to GDS, then the whole sign-off of the frontend and of the chip and the project's own checks |
-| `make handoff` | the hand-off views of both levels in `build/handoff/` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen levels and of the late change's chip, with the pad list checked against the integration notes, in `build/handoff/` |
 | `make own-checks` | the project's own checks: flat timing, clock tree, utilization, scan flush, four-state run, encoder latency, electromigration |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; every result in it is rebuilt
