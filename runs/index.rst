@@ -134,3 +134,57 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 21,836 (GDS without its pad ring)
      - 461,957
+   * - 08
+     - chip
+     - final (flow), timing sign-off only (e8e86e0)
+     - +0.234 (sign-off)
+     - 0
+     - +0.115 (sign-off)
+     - 92 gcell edges over adjusted capacity, none over free tracks
+     - not run
+     - 463,251
+   * - 09
+     - chip
+     - DRC decks only, layout of e8e86e0
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 866 (density 5, TopMetal fill spacing 854, then fill fixed)
+     - n/a
+   * - 10
+     - frontend
+     - whole sign-off with --release, SIGNOFF FAIL (mutants 21 of 30)
+     - +0.735
+     - 0
+     - +0.038
+     - none over free tracks
+     - 0
+     - 548,228
+   * - 12
+     - frontend
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.735
+     - 0
+     - +0.038
+     - none over free tracks
+     - 0
+     - 548,228
+   * - 12
+     - chip
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.234
+     - 0
+     - +0.115
+     - none over free tracks
+     - 0
+     - 463,251
+   * - 12
+     - eco
+     - whole sign-off from a clean checkout, SIGNOFF PASS
+     - +0.127
+     - 0
+     - +0.117
+     - none over free tracks
+     - 0
+     - 467,959

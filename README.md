@@ -7,61 +7,75 @@ the 16 I/Q streams on a 512-bin grid of spin angle from a quadrature encoder, re
 that repeats from one revolution to the next, and streams the residuals out on a 4-bit port. The core
 clock is 117.5 MHz. The chip has two levels, the top level `chip` and the hardened partition
 `frontend` (excitation and demodulation), 12 SRAMs of 512 x 64 bits and 72 pads in the 18-a-side
-order of the QFN it replaces.
+order of the QFN it replaces. After sign-off, a late change (a residual threshold that keeps defects
+out of the learned background) was built as an ECO on the signed-off chip.
 
 <img src="doc/images/chip_layout.png" width="400" alt="routed layout of the chip">
 
-**Not signed off.** The frontend passes the whole sign-off (SIGNOFF PASS). The chip does not yet:
-its open items are in `signoff/pending` and below.
+The picture is the routed chip of the flow (`make flow`, `build/chip/final.png`).
+
+**Signed off.** One `make signoff` run from a clean checkout gave SIGNOFF PASS for the `frontend`, the
+`chip` and the late change's `eco` configuration, and every one of the project's own checks passed on the
+chip. `signoff/pending` is empty. The `--release` run was made for the frontend only (see Open below).
 
 ## Targets and results
 
-Figures come from the layouts built at commit `da12db5` and the whole sign-off runs made on them (run
-record 07); the chip's GDS was streamed again at `5314e98`. Cell counts are from run 01.
+Every figure comes from one `make signoff` run from a clean checkout with `SIGNOFF_OPTIONS=--record`
+(run record 12): the frozen levels at commit `28196c7`, and the ECO's layout, GDS and sign-off made again
+in the same build at commit `8177acd`, after two faults of the ECO stage (run record 11). The ECO's own
+checks ran afterwards on the same build (`make eco-own-checks`).
 
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Core clock, setup at slow corner with 5% OCV and 250 ps | slack >= 0 | frontend +0.735 ns; chip -0.529 ns (datapath reset into the partition) | sign-off slack |
-| Hold, slow and fast corners | slack >= 0 | frontend +0.038 ns; chip +0.100 ns | sign-off slack |
-| Flat timing over both levels, both modes | slack >= 0 | setup -0.517 ns (same path), hold +0.096 ns | `make check-flat-timing` |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 3.953 ns (slow), 1.641 ns (fast) | `make check-clock-tree` |
-| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns | 0.695 ns (slow), 0.282 ns (fast) | `make check-clock-tree` |
-| Encoder edge to updated angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 36.2 ns with the pad | tracker unit bench, `make check-encoder-latency` |
-| Core cycles per ADC sample pair | <= 6 | 6 | chip bench, workload run |
-| Spin rate tracked | >= 3,000 rpm | 3,100 rpm | chip bench, workload run |
-| Starting utilization | 53% | 53.1% (core 2,226 um, die 3,027 um square) | `make check-utilization` |
-| Static IR drop | 2% chip, 1% frontend | 0.66% chip, 0.44% frontend | sign-off ir |
-| DC electromigration | technology limits | worst 38.9% (chip), 52.0% (frontend) of the limit | `make check-em` |
-| Standard cells (estimate 31,000) | 1.5 x limits | 33,591 at synthesis (18,357 frontend, 15,234 chip) | run 01 |
-| SRAMs | 12 | 12 | |
-| Signal routing layers | Metal1 to Metal5 | Metal2 to Metal5 used, 0 router violations | sign-off routing |
-| DRC and LVS | clean | frontend clean; chip open (see below) | sign-off drc, lvs |
-| Scan | 2 chains, within 10% | 4,511 and 4,510 flip-flops, flush passes | `make check-scan-shift` |
-| Outputs known after reset, four states | none unknown | 0 on RTL and netlists | `make check-four-state` |
-| Coverage | 90% lines, branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | sign-off mutants |
-| Power at the workload | | chip 62.4 mW, frontend 31.7 mW | sign-off power |
+| Target | Limit | Frozen design | ECO | Source |
+|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | frontend PASS (27 checks); chip PASS (30 checks) | eco PASS (31 checks) | `signoff` |
+| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.735 ns; chip +0.234 ns | +0.127 ns | sign-off slack |
+| Hold, every corner | slack >= 0 | frontend +0.038 ns; chip +0.115 ns | +0.117 ns | sign-off slack |
+| Flat timing over both levels, both modes | slack >= 0 | setup +0.234 ns, hold +0.096 ns | setup +0.127 ns, hold +0.096 ns | `make check-flat-timing` |
+| Clock insertion from the `clk` pad | <= 3.5 ns | 3.233 ns (slow), 1.433 ns (fast) | 3.239 ns (slow), 1.433 ns (fast) | `make check-clock-tree` |
+| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns | 0.300 ns (slow), 0.161 ns (fast) | 0.307 ns (slow), 0.159 ns (fast) | `make check-clock-tree` |
+| Encoder edge to updated angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 35.9 ns with the pad | 36.1 ns with the pad | tracker unit bench, `make check-encoder-latency` |
+| Core cycles per ADC sample pair | <= 6 | 6 | 6 | chip bench, workload run |
+| Spin rate tracked | >= 3,000 rpm | 3,100 rpm | 3,100 rpm | chip bench, workload run |
+| Die | 3,027 um square | 9,162,729 um2 | 9,162,729 um2 | sign-off goal |
+| Starting utilization | 53% | 53.1% (56.8% after the tree and repair) | unchanged outline | `make check-utilization` |
+| Static IR drop | 2% chip, 1% frontend | chip 0.51%, frontend 0.45% | chip 0.51% | sign-off ir |
+| DC electromigration | technology limits | worst 43.9% (chip), 52.7% (frontend) of the limit | worst 43.9% (chip) of the limit | `make check-em` |
+| Standard cells (estimate 31,000) | 1.5 x limits | 33,677 at synthesis (18,357 frontend, 15,320 chip) | 15,564 chip (patched synthesis) | sign-off size |
+| SRAMs | 12 | 12 | 12 | |
+| DRC and LVS | clean, no waiver | frontend and chip clean | clean | sign-off drc, lvs |
+| Scan | 2 chains, within 10% | 4,511 and 4,510 flip-flops, flush passes | 4,528 and 4,526, the 33 new flip-flops at the chains' ends; flush passes | `make check-scan-shift` |
+| Outputs known after reset, four states | none unknown | 0 on RTL and netlists | 0 on the patched RTL and netlist | `make check-four-state` |
+| Coverage | 90% lines and branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | 96.8% / 95.0% (with the threshold run) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | 27 / 18 | sign-off mutants |
+| Power at the workload | | chip 64.9 mW, frontend 33.6 mW | 65.1 mW | sign-off power |
+| ECO: cells added, removed, resized or moved | < 3% of 27,283 | | 452 added, 144 removed, 0 resized, 0 moved: 2.18% | sign-off frozen and goals |
 
 ## Status
 
-Closed: the specification and interface, the reference model, the RTL of every unit, the chip bench
-(six runs, also from random and all-ones starts) with a frontend bench and four unit benches,
-constraints by level and mode, the flow from RTL to routed, filled and sealed GDS for both levels,
-the project's own checks, and CI. The RTL is frozen at commit `b68ffc8`. The outline follows from
-53% starting utilization, derived in `doc/specification.rst` (Floorplan): core 2,226.24 x 2,222.64 um at
-(400.32, 400.68), die 3,027 um square.
+Closed:
 
-Open, with figures in `signoff/pending`:
+- The specification and interface, the reference model, the RTL of every unit (frozen at `b68ffc8`),
+  the chip bench with a frontend bench and four unit benches, constraints by level and mode, and CI.
+- The flow from RTL to routed, filled and sealed GDS for both levels, with the outline pinned to the
+  frozen numbers (die 3,027 um square, core 2,226.24 x 2,222.64 um at (400.32, 400.68), partition
+  415.68 x 2,018.52 um at (440.64, 532.98)), derived in the specification (Floorplan).
+- The datapath reset as a buffer tree of its own, and the top's clock as branches by region from the
+  clock pad, balanced on the extracted wires (run record 08).
+- The chip's DRC and LVS on the GDS with its pad ring, after the fill was fixed (run record 09).
+- The frontend's bench arrangement at a release (run record 10).
+- The late change as patches in `eco/` and a scripted ECO stage on the routed chip (run record 11), and
+  the hand-off views of both (`make handoff`, described in the integration notes).
 
-- Setup and recovery on the datapath reset net, which the flow's repair built as a chain of buffers.
-- Clock insertion (3.95 ns) and flat skew (0.70 ns) on the last layout; an earlier layout of the same
-  flow gave 3.40 ns and 0.40 ns.
-- The chip's DRC and LVS: the GDS of the whole run had lost its pad ring in the stream, and its metal
-  fill then covered the pads' place. The stream is fixed; on the new GDS a decks-only run found 24 of 25
-  LVS items equal (the last needs the partition's run in the same sequence), and its DRC is not known
-  yet.
-- The outline is derived from the cell area at every floorplan; it matches the frozen figures today but
-  is not yet pinned as constants.
+Open:
+
+- The `--release` runs. The frontend's was run on the signed-off layout (run record 12). The chip's and the
+  ECO's were not run, since each takes as long as a whole run.
+- Five chip mutants and two frontend mutants survive. Each is argued in `tb/surviving_mutants.rst`, and the
+  ECO's two in `tb/threshold_mutants.rst` (in `eco/tb.patch`).
+- The router rewired 1,059 nets in the ECO, many of them frozen nets whose pins did not change, so the ECO
+  is not metal-only.
+- The partition's own clock tree (1.64 to 1.78 ns) was left as built. The flat figures meet their limits
+  with 0.27 ns and 0.30 ns in hand.
 
 ## Use
 
@@ -69,7 +83,8 @@ Open, with figures in `signoff/pending`:
 |---|---|
 | `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels |
 | `make flow` | both levels from RTL to GDS, with pictures and the floorplan checks |
-| `make signoff` | everything from a clean checkout to GDS, then the whole sign-off of the frontend and of the chip and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, the late change's ECO included, then the whole sign-off of the frontend, the chip and the ECO, and the project's own checks |
+| `make eco-own-checks` | the project's own checks on the ECO's layout |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen levels and of the late change's chip, with the pad list checked against the integration notes, in `build/handoff/` |
 | `make own-checks` | the project's own checks: flat timing, clock tree, utilization, scan flush, four-state run, encoder latency, electromigration |
 
@@ -80,21 +95,22 @@ from committed files.
 
 The project needs the installed sign-off command `signoff`, the synthesis, layout, simulation and
 equivalence tools listed with their versions in [tools/README.rst](tools/README.rst), and the open
-tools OpenROAD, OpenSTA, Verilator, KLayout and Yosys, with the IHP SG13G2 kit in `$PDK_ROOT` and the
-OpenROAD flow scripts' platform in `$FLOW_HOME`.
+tools OpenROAD, OpenSTA, Verilator, KLayout, Yosys and z3, with the IHP SG13G2 kit in `$PDK_ROOT` and
+the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 
 ## Contents
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (pins, registers, record, arithmetic), integration notes, design review |
-| `rtl/` | SystemVerilog, one module per file |
+| `doc/` | specification, interface (pins, registers, record, arithmetic, the late change), integration notes, design review |
+| `rtl/` | SystemVerilog of the frozen design, one module per file |
 | `model/` | bit-true reference model |
 | `tb/` | chip and frontend benches, unit benches in `tb/unit/`, scan and four-state benches |
+| `eco/` | the late change: patches to the RTL, model and benches, applied to a copy in the build folder |
 | `constraints/` | SDC by level and mode |
-| `flow/` | Tcl flow library and each level's setup, floorplan and clock files |
+| `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks |
-| `signoff/` | sign-off configurations, locked limits and the open list |
+| `scripts/` | the project's own checks, the ECO's patch and the hand-off scripts |
+| `signoff/` | sign-off configurations of the frontend, the chip and the ECO, locked limits and the open list |
 | `designs/` | sign-off's design descriptions |
 | `runs/` | the run table and a record of each run that decided something |
