@@ -162,3 +162,14 @@ every side as listed, for both). Sizes in bytes::
         24214572  ./frozen/frontend/ecd_frontend_typ.spef
             1859  ./frozen/frontend/sdc/ecd_frontend_func.sdc
             1995  ./frozen/frontend/sdc/ecd_frontend_shift.sdc
+
+Release runs
+------------
+
+``signoff run signoff/frontend.toml --release`` on the same build, after the whole runs::
+
+    PASS  mutants      2 of 2 items passed
+    PASS  record       14 of 14 items passed
+    SIGNOFF PASS frontend: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
+
+The chip's release run followed; its verdict is in the run table. The ECO's release run was not made.

@@ -188,3 +188,12 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 467,959
+   * - 12
+     - frontend
+     - whole sign-off with --release, SIGNOFF PASS
+     - +0.735
+     - 0
+     - +0.038
+     - none over free tracks
+     - 0
+     - 548,228

@@ -16,7 +16,8 @@ The picture is the routed chip of the flow (`make flow`, `build/chip/final.png`)
 
 **Signed off.** One `make signoff` run from a clean checkout gave SIGNOFF PASS for the `frontend`, the
 `chip` and the late change's `eco` configuration, and every one of the project's own checks passed on the
-chip. `signoff/pending` is empty. The `--release` run was made for the frontend only (see Open below).
+chip. `signoff/pending` is empty. Release 1.0 is not declared yet: of the three `--release` runs that it
+needs, only the frontend's has been made (see Open below).
 
 ## Targets and results
 
