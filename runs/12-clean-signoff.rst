@@ -172,4 +172,9 @@ Release runs
     PASS  record       14 of 14 items passed
     SIGNOFF PASS frontend: 28 passed; not applicable: frozen, macros, rebuilt, levels, goals, faults
 
-The chip's release run followed; its verdict is in the run table. The ECO's release run was not made.
+``signoff run signoff/chip.toml --release`` followed on the same build::
+
+    PASS  record       17 of 17 items passed
+    SIGNOFF PASS chip: 31 passed; not applicable: frozen, rebuilt, faults
+
+The ECO's release run was not made: the session's time ran out before it could finish.

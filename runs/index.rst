@@ -197,3 +197,12 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 548,228
+   * - 12
+     - chip
+     - whole sign-off with --release, SIGNOFF PASS
+     - +0.234
+     - 0
+     - +0.115
+     - none over free tracks
+     - 0
+     - 463,251

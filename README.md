@@ -17,7 +17,7 @@ The picture is the routed chip of the flow (`make flow`, `build/chip/final.png`)
 **Signed off.** One `make signoff` run from a clean checkout gave SIGNOFF PASS for the `frontend`, the
 `chip` and the late change's `eco` configuration, and every one of the project's own checks passed on the
 chip. `signoff/pending` is empty. Release 1.0 is not declared yet: of the three `--release` runs that it
-needs, only the frontend's has been made (see Open below).
+needs, the frontend's and the chip's passed (SIGNOFF PASS) and the ECO's has not been made.
 
 ## Targets and results
 
@@ -69,8 +69,8 @@ Closed:
 
 Open:
 
-- The `--release` runs. The frontend's was run on the signed-off layout (run record 12). The chip's and the
-  ECO's were not run, since each takes as long as a whole run.
+- The ECO's `--release` run. The frontend's and the chip's passed on the signed-off layouts (run record
+  12); the ECO's, which takes as long as a whole run, has not been made.
 - Five chip mutants and two frontend mutants survive. Each is argued in `tb/surviving_mutants.rst`, and the
   ECO's two in `tb/threshold_mutants.rst` (in `eco/tb.patch`).
 - The router rewired 1,059 nets in the ECO, many of them frozen nets whose pins did not change, so the ECO
