@@ -106,3 +106,18 @@ eco-own-checks: $(ECO_CHIP)/final.odb
 	  CHECK_SCAN_REPORTS="$(BUILD_DIR)/frontend/scan_chains.rpt $(ECO_CHIP)/scan_chains.rpt" \
 	  RTL_FILES="$(ECO_SOURCES)" \
 	  FOUR_STATE_NETLISTS="$(BUILD_DIR)/frontend/synth/netlist.v $(ECO_PATCHED)"
+
+# the net groups of a hand-written pair of DEFs, and a DEF with a line that is not DEF
+ECO_NETS_CASE := tests/cases/eco_nets
+.PHONY: test-eco-nets
+test-eco-nets:
+	@mkdir -p $(BUILD_DIR)/eco/test
+	@$(PYTHON) scripts/eco_nets.py $(ECO_NETS_CASE)/frozen.def $(ECO_NETS_CASE)/eco.def --ripped $(ECO_NETS_CASE)/ripped.txt \
+	  > $(BUILD_DIR)/eco/test/case.txt || { cat $(BUILD_DIR)/eco/test/case.txt; exit 1; }
+	@grep -E '^\((a|b|c)\) (pins|no pin)' $(BUILD_DIR)/eco/test/case.txt | cut -c1-3,57-64 | tr -s ' ' | tr '\n' ' ' | \
+	  grep -qx '(a) 3 (b) 1 (c) 1 ' || { cat $(BUILD_DIR)/eco/test/case.txt; echo "test-eco-nets: wrong groups"; exit 1; }
+	@sed '/ROUTED Metal3 ( 60400 30500 )/a\      this line is not DEF' $(ECO_NETS_CASE)/eco.def > $(BUILD_DIR)/eco/test/bad.def
+	@! $(PYTHON) scripts/eco_nets.py $(ECO_NETS_CASE)/frozen.def $(BUILD_DIR)/eco/test/bad.def > $(BUILD_DIR)/eco/test/bad.txt 2>&1 \
+	  || { echo "test-eco-nets: the broken DEF passed"; exit 1; }
+	@grep '^FAIL' $(BUILD_DIR)/eco/test/bad.txt
+	@echo "test-eco-nets: passed"

@@ -62,3 +62,48 @@ Results
 
 The figures of the whole sign-off of the ECO's configuration and of its own checks are in the run
 table and the README, from the clean ``make signoff`` run.
+
+Rerouted nets
+-------------
+
+Sign-off's frozen check counts 1,059 nets whose routing differs from the frozen chip, against 452 added
+and 144 removed cells. ``scripts/eco_nets.py`` compares the two DEFs net by net and sorts them by cause,
+with the list of nets whose wires the stage destroyed (``eco_ripped.rpt``, which the stage now writes).
+Before the change, the stage destroyed the wires of every net that the patch had touched and of every net
+of a new cell. It now keeps the pins of each net as they were when its wires were routed, and destroys
+the wires only where they differ.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Before
+     - After
+   * - Nets named by the stage for routing
+     - 711 (709 nets, and the supplies ``VDD`` and ``VSS`` of removed cells, which have no signal wires)
+     - 709
+   * - (a) a pin added, removed or moved: pins changed, new nets, removed nets
+     - 853 (257, 452, 144)
+     - 853 (257, 452, 144)
+   * - (b) no pin change, wires destroyed by the stage
+     - 0
+     - 0
+   * - (c) no pin change, rerouted by the detailed router
+     - 206
+     - 206
+   * - Nets with changed wiring, as sign-off counts them
+     - 1,059
+     - 1,059
+
+The ECO's DEF was the same, byte for byte, before and after the change, so the share (2.18%) and
+``cells_moved = 0`` are unchanged. No frozen net lost its wires by the stage's own choice. The 206
+nets of group (c) are moved by the detailed router. 171 of them change within 5 um of a new cell's
+origin (median 1.0 um), where a new cell sits under their Metal1 or Metal2 wires or blocks a pin's
+access. 34 change within 1 um of a new wire of a group (a) net, mostly the long nets of inserted
+buffers, where spacing moved them. One (``reset_tree_net_40``) changes 62 um from the nearest new
+cell and 1.7 um from new wiring. The router takes no fixed or kept status of a wire into account, so
+the stage can't hold these. The ECO is therefore not metal-only.
+
+The counts were made by ``scripts/eco_nets.py`` on the frozen layout of run 12 and the ECO layouts
+of the stage before and after the change. ``make test-eco-nets`` runs the script on two small
+hand-written DEFs with one net of each group, and on a DEF with a line that is not DEF, which must fail.

@@ -16,6 +16,7 @@ steps=(
   "equiv-chip"
   "early-frontend"
   "early-chip"
+  "test-eco-nets"
 )
 
 passed=0

@@ -67,6 +67,30 @@ foreach inst [$block getInsts] {
   }
 }
 
+# Pins of every net but the supplies, with their cells' masters and places, as
+# the net's wires were routed. Only a net whose pins differ from these loses its wires.
+proc pin_signatures {} {
+  global block
+  set signatures [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    set pins {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend pins [list [$bterm getName]]
+    }
+    dict set signatures [$net getName] [lsort $pins]
+  }
+  return $signatures
+}
+set routed_pins [pin_signatures]
+set ripped [dict create]
+
 # only new and resized cells move in legalisation, repair and routing
 proc lock_frozen {} {
   global block frozen
@@ -473,7 +497,6 @@ foreach inst $added {
     $iterm disconnect
     set best [nearest_net $here $leaves [expr {$pin eq "CLK"}]]
     $iterm connect $best
-    dict set touched_nets [$best getName] 1
   }
 }
 
@@ -547,7 +570,6 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   }
   set sink [scan_terminal $block [lindex $SCAN_SINKS $chain]]
   set net [$sink getNet]
-  dict set touched_nets [$net getName] 1
   set here [pin_point [driver $net]]
   set order {}
   while {$members ne {}} {
@@ -637,33 +659,21 @@ proc repair_patch {baseline label {moves {}}} {
   return [concat $setup_misses $hold_misses]
 }
 
-# wires of every net whose pins changed, moved or were resized are routed anew
+# Wires of every net whose pins changed, moved or were resized since its last
+# routing are routed anew. The others keep their wires, although the patch may
+# have disconnected and reconnected one of their pins on the way.
 proc route_patch {} {
-  global block frozen touched_nets results FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set changed [expr {![dict exists $frozen $name]}]
-    if {!$changed} {
-      lassign [dict get $frozen $name] master x y orient
-      set changed [expr {$master ne [[$inst getMaster] getName] || "$x $y" ne [$inst getLocation] || $orient ne [$inst getOrient]}]
-    }
-    if {$changed} {
-      foreach iterm [$inst getITerms] {
-        if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-          dict set touched_nets [[$iterm getNet] getName] 1
-        }
-      }
-    }
-  }
+  global block results routed_pins ripped FILL_CELLS ANTENNA_DIODE ANTENNA_MARGIN
   set rerouted 0
-  foreach name [dict keys $touched_nets] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
+  dict for {name pins} [pin_signatures] {
+    if {[dict exists $routed_pins $name] && [dict get $routed_pins $name] eq $pins} {
       continue
     }
+    set net [$block findNet $name]
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
+    dict set ripped $name 1
     incr rerouted
   }
   global_route -end_incremental
@@ -686,6 +696,7 @@ proc route_patch {} {
     unlock $locked
     check_antennas -report_file $results/final.antenna.rpt
   }
+  set routed_pins [pin_signatures]
 }
 
 set report [open $results/eco_misses.rpt w]
@@ -786,6 +797,15 @@ foreach name [dict keys $frozen] {
   }
 }
 close $changes
+
+# nets whose wires the stage destroyed, in any round
+set ripped_file [open $results/eco_ripped.rpt w]
+puts $ripped_file "# generated-by: flow/chip/eco.tcl"
+puts $ripped_file "# nets whose wires the ECO destroyed and routed again, as their pins changed"
+foreach name [lsort [dict keys $ripped]] {
+  puts $ripped_file $name
+}
+close $ripped_file
 
 set total [dict size $frozen]
 set changed [tcl::mathop::+ {*}[dict values $counts]]
