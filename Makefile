@@ -10,6 +10,7 @@ include scripts/checks.mk
 include tools/own_checks.mk
 include eco/eco.mk
 include flow/handoff.mk
+include flow/handoff_sdc.mk
 
 LEVELS := frontend chip
 UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb
@@ -77,17 +78,32 @@ equiv: $(addprefix equiv-,$(LEVELS))
 ci:
 	@bash scripts/ci.sh
 
-# everything from a clean checkout: both levels and the late change's ECO to GDS, the whole sign-off
-# of each and the own checks; SIGNOFF_OPTIONS=--record renews runs/signoff.csv after a change
+# Everything from a clean checkout: both levels and the late change's ECO to
+# GDS, the whole sign-off of each and the own checks of both chips. The printed
+# report of each configuration is kept beside its run folder for the hand-off.
+# SIGNOFF_OPTIONS passes options to every configuration, for example
+# "--release --record" for a release run that renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
+SIGNOFF_CONFIGURATIONS := frontend chip eco
+SIGNOFF_TIMES := $(BUILD_DIR)/signoff/times.txt
 signoff:
-	$(MAKE) flow
-	$(MAKE) eco-layout eco-gds
+	@mkdir -p $(BUILD_DIR)/signoff
+	@echo "# stage seconds, make signoff $(SIGNOFF_OPTIONS)" > $(SIGNOFF_TIMES)
+	@start=$$(date +%s); $(MAKE) flow && echo "flow $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
+	@start=$$(date +%s); $(MAKE) eco-layout eco-gds && echo "eco $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
 	@status=0; \
-	$(SIGNOFF) run signoff/frontend.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
-	$(SIGNOFF) run signoff/chip.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
-	$(SIGNOFF) run signoff/eco.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) || status=1; \
-	$(MAKE) own-checks || status=1; \
+	for config in $(SIGNOFF_CONFIGURATIONS); do \
+	  start=$$(date +%s); \
+	  $(SIGNOFF) run signoff/$$config.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_OPTIONS) 2>&1 | tee $(BUILD_DIR)/signoff/$$config.txt; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	  echo "signoff-$$config $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES); \
+	done; \
+	for checks in own-checks eco-own-checks; do \
+	  start=$$(date +%s); \
+	  $(MAKE) $$checks || status=1; \
+	  echo "$$checks $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES); \
+	done; \
+	cat $(SIGNOFF_TIMES); \
 	exit $$status
 
 clean:

@@ -322,13 +322,29 @@ is the design):
    * - ``ecd_LEVEL_fast.spef``, ``_typ.spef``, ``_slow.spef``
      - parasitics of each corner
    * - ``sdc/ecd_LEVEL_func.sdc``, ``sdc/ecd_LEVEL_shift.sdc``
-     - constraints of each mode, with the files that they source written in place
+     - constraints of each mode, written out by a timing session with every budget as a number
+   * - ``reports/signoff.txt``, ``reports/signoff.json``
+     - the sign-off report of the run that read this layout, as the command printed and wrote it: verdict,
+       every check with its items and figures
+   * - ``reports/timing/MODE_setup_slow_1p08V_125C.rpt``, ``MODE_hold_slow_1p08V_125C.rpt``,
+       ``MODE_hold_fast_1p32V_m40C.rpt``
+     - the worst setup and hold paths of each mode at the corners that limit them, from the same run
+   * - ``reports/own_checks/``
+     - the project's own checks that read the same layout: ``summary.txt`` (each check's result and figures),
+       flat timing, clock insertion and skew, utilization, scan flush, four-state run, encoder latency and
+       electromigration logs
+   * - ``reports/sdc_MODE_arrivals.txt``
+     - the clock's mean arrival at the registers at each corner and the register that the port budgets
+       count from (frontend), or a note that no budget counts from a register (chip)
+   * - ``reports/eco_changes.rpt``, ``eco_nets.rpt``, ``eco_nets_summary.txt``, ``eco_ripped.rpt`` (ECO)
+     - every cell that the ECO added or removed, with its master; every net whose wiring differs from
+       ``frozen/chip``, by cause; the nets whose wires the ECO stage destroyed
    * - ``pads.csv`` (chip folders)
      - pad list: number, side, order on the side, name, direction, cell, supply domain, instance and bond
        pad centre in um
    * - ``README``, ``SHA256SUMS`` (top folder)
-     - the folders, the sign-off run that gave each folder's parasitics, the pad list comparisons and the
-       checksum of every file
+     - the folders, the sign-off run that gave each folder's parasitics and reports, the own checks' result,
+       the SDC comparisons, the pad list comparisons and the checksum of every file
 
 The router's extraction rules for the kit hold one corner, so the parasitics come from the sign-off's run
 of each level (frontend, chip and eco). That run extracts the final layout once with the kit's rules and
@@ -336,10 +352,45 @@ writes each corner with the capacitance scaled (0.88 at fast, 1.12 at slow). ``m
 from a run that read the same DEF and passed its parasitics check, and records the run in the README.
 
 The timing models leave out path exceptions that use ``-through`` or ``-to``, so they can be tighter than the
-layout. The frontend's constraints set their port budgets with the sign-off's SDC helper
-(``at_mean_arrival``), which they source from its installed path.
+layout.
 
-``make handoff`` stops at the first folder that it can't complete and names the cause: a missing layout,
-GDS, view or sign-off run, a sign-off run of another layout or one whose parasitics check did not pass, or
-a pad list that differs from Pad list. The README and checksums are written only once every folder is
+The hand-off SDC of each level and mode is written by ``scripts/handoff_sdc.tcl``. It reads the folder's
+netlist, Liberty and parasitics at the three corners, sources the committed constraints and writes them out
+again, so that every budget is a number and no file is sourced. The frontend's committed constraints set their
+port budgets with the sign-off's SDC helper (``at_mean_arrival``): 40% of the period outside the partition,
+counted from the clock's mean arrival at its registers. In the hand-off SDC each budget is a number with
+``-reference_pin`` on the register clock pin whose arrival lies nearest that mean at all three corners. Read
+against the partition's clock pin instead, each budget must be increased by the mean arrival of the
+corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Mean arrival at the partition's registers
+     - Arrival at the reference pin
+   * - fast (1.32 V, -40 C)
+     - 0.737 ns
+     - 0.737 ns
+   * - typ (1.20 V, 25 C)
+     - 1.076 ns
+     - 1.076 ns
+   * - slow (1.08 V, 125 C)
+     - 1.690 ns
+     - 1.690 ns
+
+The figures are those of the frozen partition, measured by ``make handoff`` from the sign-off run's
+parasitics (``reports/sdc_func_arrivals.txt``) in run record 13. ``make handoff`` reads every
+SDC again in a fresh session for each corner with only the folder's netlist, Liberty and parasitics and the
+kit's Liberty, and fails on any error or warning from the SDC, and on any port slack or port budget more than
+10 ps from the sign-off run's.
+
+The reports of a folder come only from the sign-off run that read its DEF, and its printed report must agree
+with the run's verdict and figures. The own checks list the files that they read with their hashes, and
+``make handoff`` takes their results only where the folder's DEF is among them, unchanged. The ECO's change
+list is compared with the frozen and ECO DEFs, and every added, removed, resized or moved cell must appear
+in both. ``make handoff`` stops at the first folder that it can't complete and names the cause: a missing
+layout, GDS, view, report or sign-off run, a sign-off run or own checks of another layout, a sign-off run
+whose parasitics check did not pass, an SDC that can't be read alone or gives other slack, or a pad list
+that differs from Pad list. The README and checksums are written only once every folder is
 complete.

@@ -28,6 +28,12 @@ HANDOFF_RESULTS_eco/chip := $(BUILD_DIR)/eco/chip
 HANDOFF_SIGNOFF_frozen/frontend ?= $(BUILD_DIR)/signoff/frontend
 HANDOFF_SIGNOFF_frozen/chip ?= $(BUILD_DIR)/signoff/chip
 HANDOFF_SIGNOFF_eco/chip ?= $(BUILD_DIR)/signoff/eco
+HANDOFF_CHECKS_frozen/frontend := $(BUILD_DIR)/checks
+HANDOFF_CHECKS_frozen/chip := $(BUILD_DIR)/checks
+HANDOFF_CHECKS_eco/chip := $(BUILD_DIR)/eco/checks
+
+# worst paths of each mode: setup at the slow corner, hold at the slow and fast corners
+HANDOFF_PATHS := setup=$(SIGNOFF_CORNER_slow) hold=$(SIGNOFF_CORNER_slow) hold=$(SIGNOFF_CORNER_fast)
 
 handoff_design = ecd_$(HANDOFF_LEVEL_$(1))
 handoff_final = $(addprefix $(HANDOFF_RESULTS_$(1))/final/$(call handoff_design,$(1)).,$(2))
@@ -36,7 +42,9 @@ handoff_views = $(addprefix $(HANDOFF_RESULTS_$(1))/abstract/$(call handoff_desi
 handoff_outputs = $(addprefix $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/sdc/$(call handoff_design,$(1))_$(mode).sdc) \
-  $(if $(filter chip,$(HANDOFF_LEVEL_$(1))),$(HANDOFF_DIR)/$(1)/pads.csv)
+  $(if $(filter chip,$(HANDOFF_LEVEL_$(1))),$(HANDOFF_DIR)/$(1)/pads.csv) \
+  $(addprefix $(HANDOFF_DIR)/$(1)/reports/,signoff.json signoff.txt own_checks/summary.txt \
+    $(if $(filter eco/%,$(1)),eco_changes.rpt eco_nets.rpt eco_nets_summary.txt))
 
 define handoff_present
 @for file in $(1); do \
@@ -76,6 +84,15 @@ $(eval $(call chip_views,eco/chip))
 pad_list = PAD_LEFS="$(LEFS_chip)" PAD_DEF=$(1) PAD_CSV=$(2) PAD_DOC=doc/integration.rst \
   $(OPENROAD) -exit -no_splash scripts/pad_list.tcl
 
+# The ECO's change lists: the cells that the stage added and removed, checked
+# against the frozen and ECO layouts, and every net whose wiring differs, by cause.
+handoff_eco_changes = $(PYTHON) scripts/eco_nets.py $(BUILD_DIR)/chip/final/ecd_chip.def $(call handoff_final,$(1),def) \
+  --ripped $(HANDOFF_RESULTS_$(1))/eco_ripped.rpt --changes $(HANDOFF_RESULTS_$(1))/eco_changes.rpt \
+  --list $(HANDOFF_DIR)/$(1)/reports/eco_nets.rpt > $(HANDOFF_DIR)/$(1)/reports/eco_nets_summary.txt \
+  && cp $(HANDOFF_RESULTS_$(1))/eco_changes.rpt $(HANDOFF_RESULTS_$(1))/eco_ripped.rpt $(HANDOFF_DIR)/$(1)/reports/ \
+  && grep -E '^\((a|b|c)\) (pins|no pin)|^change list' $(HANDOFF_DIR)/$(1)/reports/eco_nets_summary.txt \
+    | tr -s ' ' | sed 's|^|$(1): |' >> $(HANDOFF_LOGS)/$(1)/reports.txt
+
 # one folder: layout, views, netlist, parasitics of the sign-off's run, constraints of each mode
 define handoff_set
 .PHONY: handoff-$(subst /,-,$(1))
@@ -88,16 +105,25 @@ handoff-$(subst /,-,$(1)): $(if $(filter chip,$(HANDOFF_LEVEL_$(1))),$(call hand
 	  --design $(call handoff_design,$(1)) --out $(HANDOFF_DIR)/$(1) \
 	  $(foreach corner,$(HANDOFF_CORNERS),$(corner)=$(SIGNOFF_CORNER_$(corner))) \
 	  > $(HANDOFF_LOGS)/$(1)/parasitics.txt || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
-	@for mode in $(HANDOFF_MODES); do \
-	  tclsh scripts/flatten_sdc.tcl constraints/$(HANDOFF_LEVEL_$(1))_$$$$mode.sdc \
-	    $(HANDOFF_DIR)/$(1)/sdc/$(call handoff_design,$(1))_$$$$mode.sdc || exit 1; \
-	done
+	@$(PYTHON) scripts/handoff_reports.py --run $(HANDOFF_SIGNOFF_$(1)) --log $(HANDOFF_SIGNOFF_$(1)).txt \
+	  --def $(call handoff_final,$(1),def) --design $(call handoff_design,$(1)) --checks $(HANDOFF_CHECKS_$(1)) \
+	  $(addprefix --mode ,$(HANDOFF_MODES)) $(addprefix --path ,$(HANDOFF_PATHS)) \
+	  --out $(HANDOFF_DIR)/$(1)/reports > $(HANDOFF_LOGS)/$(1)/reports.txt || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
+	$(if $(filter eco/%,$(1)),@$(call handoff_eco_changes,$(1)) || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; })
+	$$(call handoff_sdc_write,$(HANDOFF_DIR)/$(1),$(HANDOFF_LEVEL_$(1)))
+	@( $$(call handoff_sdc_check,$(HANDOFF_DIR)/$(1),$(HANDOFF_LEVEL_$(1)),$(HANDOFF_SIGNOFF_$(1))) ) \
+	  > $(HANDOFF_LOGS)/$(1)/sdc.txt; status=$$$$?; cat $(HANDOFF_LOGS)/$(1)/sdc.txt; \
+	  test $$$$status -eq 0 || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
+	@cp $(HANDOFF_LOGS)/$(1)/sdc_*_arrivals.txt $(HANDOFF_DIR)/$(1)/reports/
 	$(if $(filter chip,$(HANDOFF_LEVEL_$(1))),@$(call pad_list,$(call handoff_final,$(1),def),$(HANDOFF_DIR)/$(1)/pads.csv) \
 	  > $(HANDOFF_LOGS)/$(1)/pads.log 2>&1; status=$$$$?; \
 	  grep -E '^(FAIL|pad list|Error)' $(HANDOFF_LOGS)/$(1)/pads.log | sed 's|^|$(1): |' | tee $(HANDOFF_LOGS)/$(1)/pads.txt; \
 	  exit $$$$status)
 endef
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_set,$(set))))
+
+# the chips' SDC sessions read the partition's Liberty from its folder
+handoff-frozen-chip handoff-eco-chip: handoff-frozen-frontend
 
 define HANDOFF_README
 Hand-off of Nouadhibou-ECD, written by make handoff (flow/handoff.mk).
@@ -112,14 +138,23 @@ and reads the views of frozen/frontend, so there is no eco/frontend.
 
 Each folder holds the GDS, the abstract LEF, Liberty at the fast, typ and slow
 corners (each written in a router session of its own), the final netlist, SPEF
-of each corner and the SDC of the func and shift modes. The chip folders also
-hold pads.csv, the pad list found in the layout by scripts/pad_list.tcl. The
-integration notes (Hand-off files) describe each file, and SHA256SUMS lists them.
+of each corner, the SDC of the func and shift modes and a reports folder. The
+chip folders also hold pads.csv, the pad list found in the layout by
+scripts/pad_list.tcl. The integration notes (Hand-off files) describe each
+file, and SHA256SUMS lists them.
 
-The SDC files are the committed constraints with the project files that they
-source written in place, by scripts/flatten_sdc.tcl. The frontend's constraints
-still source the sign-off's SDC helper, which sets their port budgets against
-the layout's mean clock arrival.
+Each SDC is the committed constraints of its level and mode as a timing session
+of the folder's netlist and parasitics read them, written out again with every
+budget as a number (scripts/handoff_sdc.tcl). The frontend's port budgets count
+from the clock at the register nearest the mean arrival of its tree, named in
+the file. Each SDC was then read alone in a fresh session at every corner, and
+its port slacks compared with the sign-off run's (lines below).
+
+The reports folder holds the sign-off report of the run named below, as the
+command printed it (signoff.txt) and wrote it (signoff.json), the worst setup
+and hold paths of each mode, and the project's own checks that read the same
+layout. eco/chip adds the ECO's change lists: the cells added and removed, and
+every net whose wiring differs from frozen/chip, by cause.
 
 The platform's extraction rules for the router hold one corner, so the SPEF of
 each corner is taken from the sign-off run named below, once the run is seen to
@@ -137,6 +172,8 @@ handoff: $(addprefix handoff-,$(subst /,-,$(HANDOFF_SETS)))
 	@{ printf '%s\n\n' "$$HANDOFF_README"; \
 	  echo "Repository at $$(git describe --always --dirty 2>/dev/null || echo 'no revision')."; \
 	  $(foreach set,$(HANDOFF_SETS),cat $(HANDOFF_LOGS)/$(set)/parasitics.txt;) \
+	  $(foreach set,$(HANDOFF_SETS),cat $(HANDOFF_LOGS)/$(set)/reports.txt;) \
+	  $(foreach set,$(HANDOFF_SETS),grep -E '^FAIL|^pass [^:]*: [0-9]+ slacks' $(HANDOFF_LOGS)/$(set)/sdc.txt;) \
 	  $(foreach set,$(HANDOFF_SETS),cat $(HANDOFF_LOGS)/$(set)/pads.txt 2>/dev/null;) \
 	  } | sed 's|$(HANDOFF_DIR)/||' > $(HANDOFF_DIR)/README
 	@cd $(HANDOFF_DIR) && find $(HANDOFF_SETS) -type f | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
@@ -154,3 +191,28 @@ test-pad-list:
 	@grep -q '^FAIL south side, pad 5: enc_b in the layout, enc_a in the document' $(HANDOFF_LOGS)/test-pad-list.log \
 	  || { echo "test-pad-list: the swap was not found"; exit 1; }
 	@echo "test-pad-list: passed"
+
+# reports of the frozen chip against another layout, another run's printed
+# report and own checks that did not read the layout must each fail
+HANDOFF_TEST := $(HANDOFF_LOGS)/test-reports
+handoff_reports_case = $(PYTHON) scripts/handoff_reports.py --run $(BUILD_DIR)/signoff/chip --design ecd_chip \
+  --mode func --path setup=$(SIGNOFF_CORNER_slow) --out $(HANDOFF_TEST)/reports $(1) > $(HANDOFF_TEST)/$(2).log 2>&1
+.PHONY: test-handoff-reports
+test-handoff-reports:
+	$(call handoff_present,$(BUILD_DIR)/chip/final/ecd_chip.def $(BUILD_DIR)/frontend/final/ecd_frontend.def \
+	  $(BUILD_DIR)/signoff/chip.txt $(BUILD_DIR)/signoff/frontend.txt $(BUILD_DIR)/checks/inputs.sha256)
+	@rm -rf $(HANDOFF_TEST) && mkdir -p $(HANDOFF_TEST)/checks
+	@cp $(BUILD_DIR)/checks/summary.txt $(HANDOFF_TEST)/checks/
+	@grep -v ' $(BUILD_DIR)/chip/final/ecd_chip.def$$' $(BUILD_DIR)/checks/inputs.sha256 > $(HANDOFF_TEST)/checks/inputs.sha256
+	@$(call handoff_reports_case,--log $(BUILD_DIR)/signoff/chip.txt --def $(BUILD_DIR)/chip/final/ecd_chip.def \
+	  --checks $(BUILD_DIR)/checks,good) || { cat $(HANDOFF_TEST)/good.log; echo "test-handoff-reports: the frozen chip failed"; exit 1; }
+	@for case in layout log checks; do \
+	  case $$case in \
+	    layout) arguments="--log $(BUILD_DIR)/signoff/chip.txt --def $(BUILD_DIR)/frontend/final/ecd_frontend.def --checks $(BUILD_DIR)/checks";; \
+	    log) arguments="--log $(BUILD_DIR)/signoff/frontend.txt --def $(BUILD_DIR)/chip/final/ecd_chip.def --checks $(BUILD_DIR)/checks";; \
+	    checks) arguments="--log $(BUILD_DIR)/signoff/chip.txt --def $(BUILD_DIR)/chip/final/ecd_chip.def --checks $(HANDOFF_TEST)/checks";; \
+	  esac; \
+	  ! $(call handoff_reports_case,$$arguments,$$case) || { echo "test-handoff-reports: the case $$case passed"; exit 1; }; \
+	  echo "$$case: $$(cat $(HANDOFF_TEST)/$$case.log)"; \
+	done
+	@echo "test-handoff-reports: passed"

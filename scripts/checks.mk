@@ -60,17 +60,23 @@ check_flat_session = CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_NETLISTS="$(CHECK_NET
 OWN_CHECKS = check-flat-timing check-clock-tree check-utilization check-scan-shift check-encoder-latency check-em \
   $(OWN_CHECKS_TOOLS)
 
-# every check runs even after a failure; the figures are printed together at the end
+# Every check runs even after a failure, and the figures are printed together
+# at the end. The layouts, netlists and parasitics that the checks read are
+# listed with their hashes, so that the hand-off can tell which layout they judged.
+CHECK_READ = $(CHECK_DEF_chip) $(CHECK_DEF_frontend) $(CHECK_START_DEF_chip) $(CHECK_START_DEF_frontend) $(CHECK_FLAT_INPUTS)
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
-	@failed=0; \
-	for check in $(OWN_CHECKS); do \
-	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(CHECKS_DIR)/$$check.log 2>&1; then result=pass; else result=FAIL; failed=$$((failed + 1)); fi; \
+	@rm -f $(CHECKS_DIR)/summary.txt
+	@sha256sum $(sort $(CHECK_READ)) > $(CHECKS_DIR)/inputs.sha256 || { echo "own checks: an input is missing"; exit 1; }
+	@for check in $(OWN_CHECKS); do \
+	  if $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check > $(CHECKS_DIR)/$$check.log 2>&1; then result=pass; else result=FAIL; fi; \
 	  echo "$$check: $$result"; \
-	done; \
-	grep -h '^FIGURE' $(addprefix $(CHECKS_DIR)/,$(addsuffix .log,$(OWN_CHECKS))); \
-	echo "$$failed of $(words $(OWN_CHECKS)) own checks failed"; \
-	test $$failed -eq 0
+	done > $(CHECKS_DIR)/summary.new; \
+	grep -h '^FIGURE' $(addprefix $(CHECKS_DIR)/,$(addsuffix .log,$(OWN_CHECKS))) >> $(CHECKS_DIR)/summary.new; \
+	echo "$$(grep -c ': FAIL$$' $(CHECKS_DIR)/summary.new) of $(words $(OWN_CHECKS)) own checks failed" >> $(CHECKS_DIR)/summary.new; \
+	mv $(CHECKS_DIR)/summary.new $(CHECKS_DIR)/summary.txt; \
+	cat $(CHECKS_DIR)/summary.txt; \
+	grep -qx '0 of $(words $(OWN_CHECKS)) own checks failed' $(CHECKS_DIR)/summary.txt
 
 # setup and hold, flat, in every mode at both corners
 check-flat-timing: $(CHECK_FLAT_INPUTS)
