@@ -206,3 +206,30 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 463,251
+   * - 13
+     - frontend
+     - release sign-off from a clean checkout at ``6395721``, SIGNOFF PASS
+     - +0.735
+     - 0
+     - +0.038
+     - none over free tracks
+     - 0
+     - 548,228
+   * - 13
+     - chip
+     - release sign-off from a clean checkout at ``6395721``, SIGNOFF PASS
+     - +0.234
+     - 0
+     - +0.115
+     - none over free tracks
+     - 0
+     - 463,251
+   * - 13
+     - eco
+     - release sign-off from a clean checkout at ``6395721``, SIGNOFF PASS
+     - +0.127
+     - 0
+     - +0.117
+     - none over free tracks
+     - 0
+     - 467,959

@@ -14,21 +14,19 @@ out of the learned background) was built as an ECO on the signed-off chip.
 
 The picture is the routed chip of the flow (`make flow`, `build/chip/final.png`).
 
-**Signed off.** One `make signoff` run from a clean checkout gave SIGNOFF PASS for the `frontend`, the
-`chip` and the late change's `eco` configuration, and every one of the project's own checks passed on the
-chip. `signoff/pending` is empty. Release 1.0 is not declared yet: of the three `--release` runs that it
-needs, the frontend's and the chip's passed (SIGNOFF PASS) and the ECO's has not been made.
+**Release 1.0, signed off**, at commit `6395721` (tag `v1.0`). One `make signoff` with `--release` from
+an empty build at that commit gave SIGNOFF PASS for the `frontend`, the `chip` and the late change's `eco`
+configuration, every one of the project's own checks passed on the frozen chip and on the ECO's chip, and
+`make handoff` wrote and checked the hand-off of both (run record 13). `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from one `make signoff` run from a clean checkout with `SIGNOFF_OPTIONS=--record`
-(run record 12): the frozen levels at commit `28196c7`, and the ECO's layout, GDS and sign-off made again
-in the same build at commit `8177acd`, after two faults of the ECO stage (run record 11). The ECO's own
-checks ran afterwards on the same build (`make eco-own-checks`).
+Every figure comes from the release run of run record 13, at commit `6395721`: `make signoff
+SIGNOFF_OPTIONS=--release` in a fresh clone with an empty build, and `make handoff` after it.
 
 | Target | Limit | Frozen design | ECO | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | frontend PASS (27 checks); chip PASS (30 checks) | eco PASS (31 checks) | `signoff` |
+| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (28 checks); chip PASS (31 checks) | eco PASS (32 checks) | `signoff --release` |
 | Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.735 ns; chip +0.234 ns | +0.127 ns | sign-off slack |
 | Hold, every corner | slack >= 0 | frontend +0.038 ns; chip +0.115 ns | +0.117 ns | sign-off slack |
 | Flat timing over both levels, both modes | slack >= 0 | setup +0.234 ns, hold +0.096 ns | setup +0.127 ns, hold +0.096 ns | `make check-flat-timing` |
@@ -50,6 +48,7 @@ checks ran afterwards on the same build (`make eco-own-checks`).
 | Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | 27 / 18 | sign-off mutants |
 | Power at the workload | | chip 64.9 mW, frontend 33.6 mW | 65.1 mW | sign-off power |
 | ECO: cells added, removed, resized or moved | < 3% of 27,283 | | 452 added, 144 removed, 0 resized, 0 moved: 2.18% | sign-off frozen and goals |
+| Hand-off SDC read alone, port slack against sign-off | within 10 ps, no message | no message; 0.44 ps worst (frontend), under 0.01 ps (chip) | no message; under 0.01 ps | `make handoff` |
 
 ## Status
 
@@ -64,29 +63,34 @@ Closed:
   clock pad, balanced on the extracted wires (run record 08).
 - The chip's DRC and LVS on the GDS with its pad ring, after the fill was fixed (run record 09).
 - The frontend's bench arrangement at a release (run record 10).
-- The late change as patches in `eco/` and a scripted ECO stage on the routed chip (run record 11), and
-  the hand-off views of both (`make handoff`, described in the integration notes).
+- The late change as patches in `eco/` and a scripted ECO stage on the routed chip (run record 11).
+- The hand-off of both (`make handoff`, described in the integration notes): GDS, views, netlists,
+  SPEF, the pad list, each layout's sign-off report, worst paths and own checks, the ECO's change lists,
+  and SDC that reads alone with every budget as a number (run record 13).
+- Release 1.0 (run record 13).
 
 Open:
 
-- The ECO's `--release` run. The frontend's and the chip's passed on the signed-off layouts (run record
-  12); the ECO's, which takes as long as a whole run, has not been made.
 - Five chip mutants and two frontend mutants survive. Each is argued in `tb/surviving_mutants.rst`, and the
   ECO's two in `tb/threshold_mutants.rst` (in `eco/tb.patch`).
-- The router rewired 1,059 nets in the ECO, many of them frozen nets whose pins did not change, so the ECO
-  is not metal-only.
+- The ECO is not metal-only. Of the 1,059 nets whose wiring differs from the frozen chip, 853 gained, lost
+  or moved a pin, and 206 with unchanged pins were moved by the detailed router around the new cells and
+  wires. The stage itself destroys the wires only of nets whose pins changed (run record 11, Rerouted nets).
 - The partition's own clock tree (1.64 to 1.78 ns) was left as built. The flat figures meet their limits
   with 0.27 ns and 0.30 ns in hand.
+- The sign-off command refuses `--release` and `--record` in one run, so the release run compared its
+  figures with the record of run 12 (within 2%, every item) and did not write the record again.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels |
+| `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels, and the ECO's net comparison on its test case |
 | `make flow` | both levels from RTL to GDS, with pictures and the floorplan checks |
-| `make signoff` | everything from a clean checkout to GDS, the late change's ECO included, then the whole sign-off of the frontend, the chip and the ECO, and the project's own checks |
+| `make signoff` | everything from a clean checkout to GDS, the late change's ECO included, then the whole sign-off of the frontend, the chip and the ECO, and the project's own checks on both chips; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make eco-own-checks` | the project's own checks on the ECO's layout |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF and SDC of the frozen levels and of the late change's chip, with the pad list checked against the integration notes, in `build/handoff/` |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, reports and pad list of the frozen levels and of the late change's chip in `build/handoff/`, with each SDC read alone and compared with sign-off, and the pad list with the integration notes |
+| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets` | the hand-off's and the ECO's own checks on bad inputs, each of which must fail |
 | `make own-checks` | the project's own checks: flat timing, clock tree, utilization, scan flush, four-state run, encoder latency, electromigration |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; every result in it is rebuilt
@@ -111,7 +115,7 @@ the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks, the ECO's patch and the hand-off scripts |
+| `scripts/` | the project's own checks, the ECO's patch and net comparison, and the hand-off scripts |
 | `signoff/` | sign-off configurations of the frontend, the chip and the ECO, locked limits and the open list |
 | `designs/` | sign-off's design descriptions |
 | `runs/` | the run table and a record of each run that decided something |
