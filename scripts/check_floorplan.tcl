@@ -290,6 +290,7 @@ proc chain_start {spec} {
 }
 set scan_masters [dict values $SCAN_FLOPS]
 set lengths {}
+set chained [dict create]
 for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
   set net [chain_start [lindex $SCAN_SOURCES $chain]]
   set sink_net [chain_start [lindex $SCAN_SINKS $chain]]
@@ -335,6 +336,11 @@ for {set chain 0} {$chain < $SCAN_CHAINS} {incr chain} {
     set last [$next getName]
     set net [[$next findITerm Q] getNet]
   }
+  if {$reached_sink} {
+    foreach flop [dict keys $seen] {
+      dict set chained $flop $chain
+    }
+  }
   result [expr {$reached_sink && $length > 0}] "chain $chain reaches its scan output through $length flops"
   result [expr {![string match $SYNCHRONIZER_FIRST_STAGE $last]}] "chain $chain ends on $last, no synchronizer first stage"
   if {$level eq "chip"} {
@@ -369,6 +375,295 @@ foreach inst $cells {
   }
 }
 result [expr {$loose == 0}] "every flop is a scan flop and every SCE pin hangs on [$scan_enable getName] ([dict size $tree] nets): $loose do not"
+
+# spare cells
+proc listed {names text} {
+  result [expr {[llength $names] == 0}] $text
+  foreach name [lrange $names 0 4] {
+    puts $::report "  $name"
+  }
+}
+set islands [dict create]
+set spare_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^spare_c(\d+)_r(\d+)_(.+)$} [$inst getName] -> column row role]} {
+    dict set islands "$column $row" $role $inst
+    lappend spare_cells $inst
+  }
+}
+figure spare_islands [dict size $islands]
+figure spare_cells [llength $spare_cells]
+if {![info exists SPARE_PITCH]} {
+  result [expr {[llength $spare_cells] == 0}] "no spare cells at this level"
+} else {
+  # the island as the mix gives it: flip-flops in one row, gates and ties in the other
+  set db [ord::get_db]
+  set tie_loads 0
+  set row_widths {0 0}
+  foreach {role master} $SPARE_MIX {
+    set cell [$db findMaster $master]
+    set flop [expr {[lsearch -exact $scan_masters $master] >= 0}]
+    if {$flop} {
+      incr tie_loads
+    } else {
+      foreach mterm [$cell getMTerms] {
+        if {[$mterm getIoType] eq "INPUT" && [$mterm getSigType] eq "SIGNAL"} {
+          incr tie_loads
+        }
+      }
+    }
+    lset row_widths $flop [expr {[lindex $row_widths $flop] + [$cell getWidth]}]
+  }
+  set tie_count [expr {int(ceil($tie_loads / double($SPARE_TIE_FANOUT)))}]
+  set mix [dict create {*}$SPARE_MIX]
+  for {set index 0} {$index < $tie_count} {incr index} {
+    dict set mix tie_$index $SPARE_TIE
+  }
+  lset row_widths 0 [expr {[lindex $row_widths 0] + $tie_count * [[$db findMaster $SPARE_TIE] getWidth]}]
+  set island_width [tcl::mathfunc::max {*}$row_widths]
+
+  # rows, and boxes no island may overlap: macros and partitions with their halo, placement blockages
+  set row_spans [dict create]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    dict lappend row_spans [$box yMin] [list [$box xMin] [$box xMax]]
+    set row_height [$box dy]
+  }
+  set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+  set halo [expr {[info exists MACRO_HALO] ? round($MACRO_HALO * $dbu) : 0}]
+  set blocked {}
+  foreach macro $macros {
+    set box [$macro getBBox]
+    lappend blocked [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+  foreach blockage [$block getBlockages] {
+    if {![$blockage isSoft]} {
+      set box [$blockage getBBox]
+      lappend blocked [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+
+  # a free place in a box: two adjacent rows whose common spans, less the blocked boxes, hold the island
+  proc spans_and {first second} {
+    set common {}
+    foreach a $first {
+      foreach b $second {
+        set x0 [expr {max([lindex $a 0], [lindex $b 0])}]
+        set x1 [expr {min([lindex $a 1], [lindex $b 1])}]
+        if {$x0 < $x1} {
+          lappend common [list $x0 $x1]
+        }
+      }
+    }
+    return $common
+  }
+  proc free_place {x0 y0 x1 y1} {
+    global row_spans row_height blocked island_width site_width core
+    dict for {y spans} $row_spans {
+      set upper [expr {$y + $row_height}]
+      if {$y < $y0 || $y + 2 * $row_height > $y1 || ![dict exists $row_spans $upper]} {
+        continue
+      }
+      set spans [spans_and [spans_and $spans [dict get $row_spans $upper]] [list [list $x0 $x1]]]
+      foreach box $blocked {
+        lassign $box bx0 by0 bx1 by1
+        if {$by0 < $y + 2 * $row_height && $by1 > $y} {
+          set spans [concat [spans_and $spans [list [list $x0 $bx0]]] [spans_and $spans [list [list $bx1 $x1]]]]
+        }
+      }
+      foreach span $spans {
+        lassign $span start end
+        set start [expr {[$core xMin] + int(ceil(($start - [$core xMin]) / double($site_width))) * $site_width}]
+        if {$start + $island_width <= $end} {
+          return 1
+        }
+      }
+    }
+    return 0
+  }
+
+  # tiles of the grid and those with a free place
+  set pitch [expr {round($SPARE_PITCH * $dbu)}]
+  set columns [expr {max(1, round([$core dx] / double($pitch)))}]
+  set rows [expr {max(1, round([$core dy] / double($pitch)))}]
+  set tiles [dict create]
+  set free_tiles {}
+  for {set column 0} {$column < $columns} {incr column} {
+    for {set row 0} {$row < $rows} {incr row} {
+      set tile [list \
+        [expr {round([$core xMin] + $column * [$core dx] / double($columns))}] \
+        [expr {round([$core yMin] + $row * [$core dy] / double($rows))}] \
+        [expr {round([$core xMin] + ($column + 1) * [$core dx] / double($columns))}] \
+        [expr {round([$core yMin] + ($row + 1) * [$core dy] / double($rows))}]]
+      dict set tiles "$column $row" $tile
+      if {[free_place {*}$tile]} {
+        lappend free_tiles "$column $row"
+      }
+    }
+  }
+  set count [dict size $islands]
+  result [expr {$count > 0 && $count == [llength $free_tiles]}] \
+    "spare islands: $count for [llength $free_tiles] free tiles of $columns x $rows"
+
+  # each island on a free tile of its own, its cells inside the tile, its mix exact
+  set misplaced {}
+  foreach tile $free_tiles {
+    if {![dict exists $islands $tile]} {
+      lappend misplaced "spare_c[lindex $tile 0]_r[lindex $tile 1] missing"
+    }
+  }
+  set outside {}
+  set wrong_mix {}
+  dict for {tile members} $islands {
+    set island "spare_c[lindex $tile 0]_r[lindex $tile 1]"
+    if {[lsearch -exact $free_tiles $tile] < 0} {
+      lappend misplaced "$island on a tile without a free place"
+    }
+    set tile_box [expr {[dict exists $tiles $tile] ? [dict get $tiles $tile] : {0 0 0 0}}]
+    lassign $tile_box tx0 ty0 tx1 ty1
+    dict for {role inst} $members {
+      set box [$inst getBBox]
+      if {[$box xMin] < $tx0 || [$box yMin] < $ty0 || [$box xMax] > $tx1 || [$box yMax] > $ty1} {
+        lappend outside [$inst getName]
+      }
+      set master [[$inst getMaster] getName]
+      if {![dict exists $mix $role]} {
+        lappend wrong_mix "$island $role is not in the mix"
+      } elseif {[dict get $mix $role] ne $master} {
+        lappend wrong_mix "$island $role is $master"
+      }
+    }
+    foreach role [dict keys $mix] {
+      if {![dict exists $members $role]} {
+        lappend wrong_mix "$island has no $role"
+      }
+    }
+  }
+  listed $misplaced "spare islands one to a free tile: [llength $misplaced] misplaced"
+  listed $outside "spare cells inside their tiles: [llength $outside] are not"
+  listed $wrong_mix "spare islands of [dict size $mix] cells as mixed: [llength $wrong_mix] differences"
+
+  # gates: every input tied, every output open
+  proc tied {iterm} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return 0
+    }
+    foreach other [$net getITerms] {
+      if {[[[$other getInst] getMaster] getName] eq $::SPARE_TIE && [$other isOutputSignal]} {
+        return 1
+      }
+    }
+    return 0
+  }
+  set loose_inputs {}
+  set loaded_outputs {}
+  set flops {}
+  foreach inst $spare_cells {
+    set master [[$inst getMaster] getName]
+    if {[lsearch -exact $scan_masters $master] >= 0} {
+      lappend flops $inst
+      continue
+    }
+    if {$master eq $SPARE_TIE} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm isInputSignal] && ![tied $iterm]} {
+        lappend loose_inputs "[$inst getName] [[$iterm getMTerm] getName]"
+      }
+      if {[$iterm isOutputSignal] && $net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend loaded_outputs "[$inst getName] [[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  listed $loose_inputs "spare gate inputs tied: [llength $loose_inputs] are not"
+  listed $loaded_outputs "spare gate outputs open: [llength $loaded_outputs] are not"
+
+  # every tie net of the design within the kit's fanout limit, from the Liberty's default
+  set fanout_limit ""
+  set liberty [open [lindex $LIB_FILES($SETUP_CORNER) 0]]
+  while {$fanout_limit eq "" && [gets $liberty line] >= 0} {
+    regexp {default_max_fanout\s*:\s*([0-9.]+)} $line -> fanout_limit
+  }
+  close $liberty
+  set crowded {}
+  if {$fanout_limit eq ""} {
+    lappend crowded "no default_max_fanout in the Liberty"
+  }
+  set most 0
+  foreach inst $cells {
+    if {![string match sg13g2_tie* [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isOutputSignal] || $net eq "NULL"} {
+        continue
+      }
+      set loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      set most [expr {max($most, $loads)}]
+      if {$fanout_limit ne "" && $loads > $fanout_limit} {
+        lappend crowded "[$net getName] $loads"
+      }
+    }
+  }
+  listed $crowded "tie nets within $fanout_limit loads: [llength $crowded] exceed (most $most)"
+
+  # flip-flops: clock, datapath reset, scan enable, D tied, in a chain
+  set clock_net [chain_start $SPARE_CLOCK]
+  set reset_tree [buffer_tree [chain_start $SPARE_RESET]]
+  set enable_tree [buffer_tree [chain_start $SCAN_ENABLE]]
+  foreach name {unclocked unreset unenabled untied unchained} {
+    set $name {}
+  }
+  foreach inst $flops {
+    set name [$inst getName]
+    set nets [dict create]
+    foreach pin {CLK RESET_B SCE} {
+      set iterm [$inst findITerm $pin]
+      dict set nets $pin [expr {$iterm eq "NULL" ? "NULL" : [$iterm getNet]}]
+    }
+    if {[dict get $nets CLK] ne $clock_net} {
+      lappend unclocked $name
+    }
+    set net [dict get $nets RESET_B]
+    if {![dict exists $reset_tree $net] || [dict get $reset_tree $net] != 0} {
+      lappend unreset $name
+    }
+    set net [dict get $nets SCE]
+    if {![dict exists $enable_tree $net] || [dict get $enable_tree $net] != 0} {
+      lappend unenabled $name
+    }
+    if {[$inst findITerm D] eq "NULL" || ![tied [$inst findITerm D]]} {
+      lappend untied $name
+    }
+    if {![dict exists $chained $inst]} {
+      lappend unchained $name
+    }
+  }
+  listed $unclocked "spare flops on clock [$clock_net getName]: [llength $unclocked] are not"
+  listed $unreset "spare flops on the datapath reset: [llength $unreset] are not"
+  listed $unenabled "spare flops on the scan enable: [llength $unenabled] are not"
+  listed $untied "spare flops with D tied: [llength $untied] are not"
+  listed $unchained "spare flops in a scan chain: [llength $unchained] are not"
+
+  # no spare cell in a macro's or partition's halo
+  set intruders {}
+  foreach inst $spare_cells {
+    set box [$inst getBBox]
+    foreach macro $macros {
+      set macro_box [$macro getBBox]
+      if {[$box xMax] > [$macro_box xMin] - $halo && [$box xMin] < [$macro_box xMax] + $halo
+          && [$box yMax] > [$macro_box yMin] - $halo && [$box yMin] < [$macro_box yMax] + $halo} {
+        lappend intruders "[$inst getName] by [$macro getName]"
+      }
+    }
+  }
+  listed $intruders "spare cells clear of macro halos: [llength $intruders] inside"
+}
 
 # routing layers
 set top_signal [[$tech findLayer $MAX_ROUTING_LAYER] getRoutingLevel]

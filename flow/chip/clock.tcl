@@ -11,7 +11,7 @@
 # test inputs of the clock muxes get a branch of their own, without delay, so
 # that in shift mode the clock reaches the port registers of the divided and
 # interface domains near the time it reaches the others.
-source $::env(FLOW_DIR)/lib/clock_regions.tcl
+source $::env(FLOW_DIR)/lib/clock_branches.tcl
 
 # the pad's clock net and its loads by region
 set pad [[[lindex [[[$block findBTerm $CLOCK_PORT] getNet] getITerms] 0] getInst] getName]
@@ -74,32 +74,11 @@ dict for {region iterms} $loads {
     lappend points [list $channel_x $root_y] [list $channel_x $tap_y]
   }
   lappend points [list $tap_x $tap_y]
-  set step [expr {round($CLOCK_REPEATER_DISTANCE * $dbu)}]
-  set places [list [list $pad_x $root_y]]
-  set travelled 0
-  foreach from [lrange $points 0 end-1] to [lrange $points 1 end] {
-    lassign $from fx fy
-    lassign $to tx ty
-    set length [expr {abs($tx - $fx) + abs($ty - $fy)}]
-    while {$travelled + $step < $length} {
-      incr travelled $step
-      set fraction [expr {double($travelled) / $length}]
-      lappend places [list [expr {$fx + ($tx - $fx) * $fraction}] [expr {$fy + ($ty - $fy) * $fraction}]]
-    }
-    set travelled [expr {$travelled - $length}]
-  }
-  set driver_net $root_net($region)
-  set index 0
-  foreach place $places {
-    set repeater [clock_cell clock_branch_${region}_$index $CLOCK_TRUNK_CELL {*}$place]
-    [$repeater findITerm A] connect $driver_net
-    set driver_net [clock_net clock_branch_${region}_${index}_net $repeater]
-    incr index
-  }
-  [$tap findITerm A] connect $driver_net
-  dict set taps $region [list $tap [llength $places]]
+  set chain [clock_chain clock_branch_$region $root_net($region) $points]
+  [$tap findITerm A] connect [lindex $chain end 3]
+  dict set taps $region [list $tap [llength $chain]]
   puts [format "clock: %s, %d sinks, tap at (%.0f, %.0f), %d repeaters" $region [llength $iterms] \
-    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] [llength $places]]
+    [expr {$tap_x / double($dbu)}] [expr {$tap_y / double($dbu)}] [llength $chain]]
 }
 detailed_placement
 global_connect

@@ -129,6 +129,20 @@ set SCAN_STRIPE_HEIGHT 37.8
 set BUFFER_PORTS 0
 set PLACE_DENSITY 0.60
 
+# spare cells (specification, Floorplan: Spare cells): an island on a grid of
+# about 250 um, each of two scan flip-flops of the design's type and nine gates
+# for a small fix, with three tie cells for their 17 inputs
+set SPARE_PITCH 250
+set SPARE_MIX {
+  dff_0 sg13g2_sdfrbpq_1 dff_1 sg13g2_sdfrbpq_1
+  mux2 sg13g2_mux2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 xor2 sg13g2_xor2_1
+  a21oi sg13g2_a21oi_1 inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 buf_4 sg13g2_buf_4
+}
+set SPARE_TIE sg13g2_tielo
+set SPARE_TIE_FANOUT 8
+set SPARE_CLOCK {pad clk p2c}
+set SPARE_RESET {inst u_core.u_clock_reset.u_dp_reset_bypass.u_cell X}
+
 # datapath reset tree: the release register drives about 2,900 reset pins of the
 # top and the partition's rst_n; leaves of 8 pins (the cells' fanout limit), four
 # branches a buffer above them, about six levels
@@ -145,7 +159,7 @@ set RESET_BUFFERS {sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_16 sg13g2_buf_8 sg13g2
 set CLOCK_TRUNK_CELL sg13g2_buf_16
 set CLOCK_REPEATER_DISTANCE 500
 set CLOCK_DELAY_CELL sg13g2_dlygate4sd3_1
-set CLOCK_TRIM_CELL sg13g2_buf_2
+set CLOCK_TRIM_CELLS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set CLOCK_BALANCE_TOLERANCE 0.05
 set CLOCK_ROOTS {
   near {partition south_west west test}

@@ -71,11 +71,37 @@ set SCAN_STRIPE_HEIGHT 37.8
 set BUFFER_PORTS 1
 set PLACE_DENSITY 0.68
 
+# spare cells (specification, Floorplan: Spare cells): an island on a grid of
+# about 250 um, each of two scan flip-flops of the design's type and nine gates
+# for a small fix, with three tie cells for their 17 inputs
+set SPARE_PITCH 250
+set SPARE_MIX {
+  dff_0 sg13g2_sdfrbpq_1 dff_1 sg13g2_sdfrbpq_1
+  mux2 sg13g2_mux2_1 nand2 sg13g2_nand2_1 nor2 sg13g2_nor2_1 xor2 sg13g2_xor2_1
+  a21oi sg13g2_a21oi_1 inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 buf_4 sg13g2_buf_4
+}
+set SPARE_TIE sg13g2_tielo
+set SPARE_TIE_FANOUT 8
+set SPARE_CLOCK {port clk}
+set SPARE_RESET {port rst_n}
+
 # cts
+# clock structure (specification, Clocking): five bands of about 400 um, a trunk
+# repeater every 500 um as at the top, delay cells and trim buffers to bring the
+# bands' mean arrivals within 50 ps
+set CLOCK_BANDS 5
+set CLOCK_TRUNK_CELL sg13g2_buf_16
+set CLOCK_REPEATER_DISTANCE 500
+set CLOCK_DELAY_CELL sg13g2_dlygate4sd3_1
+set CLOCK_TRIM_CELLS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set CLOCK_BALANCE_TOLERANCE 0.05
+# the placement estimate puts the far bands up to 0.2 ns later than the
+# extracted wires do, so the tree is balanced only to within 0.2 ns and the
+# routed stage adds the rest
+set CLOCK_TREE_SHORTFALL 0.2
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
-set CTS_BUF_DISTANCE 300
-set CTS_MAX_SKEW 0.15
+set CTS_MAX_SKEW 0.08
 set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set HOLD_SLACK_MARGIN 0.05
 

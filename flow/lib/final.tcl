@@ -29,8 +29,8 @@ write_spef $final_dir/$DESIGN_NAME.spef
 read_spef $final_dir/$DESIGN_NAME.spef
 # a level with designed clock branches evens out their regions again on the extracted wires
 set unbalanced 0
-if {[info exists CLOCK_ROOTS]} {
-  source $::env(FLOW_DIR)/lib/clock_regions.tcl
+if {[info exists CLOCK_REPEATER_DISTANCE]} {
+  source $::env(FLOW_DIR)/lib/clock_branches.tcl
   set_case_analysis 0 [get_ports test_mode]
   set means [region_means]
   set latest [tcl::mathfunc::max {*}[lmap {region figures} $means {lindex $figures 0}]]

@@ -3,6 +3,11 @@ source $::env(FLOW_DIR)/lib/read.tcl
 
 global_placement -timing_driven -density $PLACE_DENSITY -random_seed $::env(PLACE_SEED)
 
+# spare-cell islands, ahead of the chains, the reset tree and repair, which take their flip-flops
+if {[info exists SPARE_PITCH]} {
+  source $::env(FLOW_DIR)/lib/spares.tcl
+}
+
 # chains follow the first placement
 source $::env(FLOW_DIR)/lib/scan_stitch.tcl
 
