@@ -6,11 +6,13 @@ VERILATOR ?= verilator
 
 include tools/tools.mk
 include flow/flow.mk
+include flow/check_floorplan.mk
 include scripts/checks.mk
 include tools/own_checks.mk
 include eco/eco.mk
 include flow/handoff.mk
 include flow/handoff_sdc.mk
+include flow/base_compare.mk
 
 LEVELS := frontend chip
 UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb

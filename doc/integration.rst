@@ -342,9 +342,13 @@ is the design):
    * - ``pads.csv`` (chip folders)
      - pad list: number, side, order on the side, name, direction, cell, supply domain, instance and bond
        pad centre in um
+   * - ``spares.csv``
+     - spare cells (Spare cells): island, instance, cell, placement origin in um, orientation, role and state,
+       which is ``free`` for every cell. The list of ``eco/chip`` equals that of ``frozen/chip``
    * - ``README``, ``SHA256SUMS`` (top folder)
      - the folders, the sign-off run that gave each folder's parasitics and reports, the own checks' result,
-       the SDC comparisons, the pad list comparisons and the checksum of every file
+       the SDC comparisons, the pad list comparisons, the spare list of each folder and the checksum of every
+       file
 
 The router's extraction rules for the kit hold one corner, so the parasitics come from the sign-off's run
 of each level (frontend, chip and eco). That run extracts the final layout once with the kit's rules and
@@ -391,6 +395,41 @@ with the run's verdict and figures. The own checks list the files that they read
 list is compared with the frozen and ECO DEFs, and every added, removed, resized or moved cell must appear
 in both. ``make handoff`` stops at the first folder that it can't complete and names the cause: a missing
 layout, GDS, view, report or sign-off run, a sign-off run or own checks of another layout, a sign-off run
-whose parasitics check did not pass, an SDC that can't be read alone or gives other slack, or a pad list
-that differs from Pad list. The README and checksums are written only once every folder is
-complete.
+whose parasitics check did not pass, an SDC that can't be read alone or gives other slack, a pad list
+that differs from Pad list, a spare cell that is no longer free, or a spare list of the ECO's chip that
+differs from the frozen chip's. The README and checksums are written only once every folder is complete.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels hold islands of spare cells on a grid of about 250 um, for a later change that alters only the
+metal and via layers. An island ``spare_cC_rR`` is named after the column and row of its tile, and its cells
+``spare_cC_rR_ROLE``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Roles
+     - Cells
+     - Connections as delivered
+   * - ``dff_0``, ``dff_1``
+     - ``sg13g2_sdfrbpq_1``
+     - D on a tie net, clock, reset, scan enable and scan data as every other scan flip-flop
+   * - ``mux2``, ``nand2``, ``nor2``, ``xor2``, ``a21oi``
+     - ``sg13g2_mux2_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``
+     - every input on a tie net, output open
+   * - ``inv_0``, ``inv_1``, ``buf_4``
+     - ``sg13g2_inv_1``, ``sg13g2_inv_1``, ``sg13g2_buf_4``
+     - every input on a tie net, output open
+   * - ``tie_0`` to ``tie_2``
+     - ``sg13g2_tielo``
+     - each drives the tie net ``spare_cC_rR_tie_K_net`` of its island
+
+A spare is taken from the island nearest to the logic that the change alters, found by its place in
+``spares.csv``. The spare flip-flops are already clocked, reset and in the scan chains, so a change moves only
+their D and Q wires: D is cut from the tie net and joined to the new logic, and Q is joined to its loads while
+it keeps driving the next scan input. A spare gate is used by cutting its inputs from the tie net and joining
+them to their drivers, and by joining its output to its loads. No cell is added, moved or removed, and only the
+metal and via layers change. An input that the new function does not need stays on the tie net, and a pin
+that must be held low may join it too, as long as every tie net keeps 8 loads or fewer. The changed layout
+must then pass the whole sign-off again.

@@ -42,7 +42,7 @@ handoff_views = $(addprefix $(HANDOFF_RESULTS_$(1))/abstract/$(call handoff_desi
 handoff_outputs = $(addprefix $(HANDOFF_DIR)/$(1)/$(call handoff_design,$(1)),.gds .v .lef \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) \
   $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/$(1)/sdc/$(call handoff_design,$(1))_$(mode).sdc) \
-  $(if $(filter chip,$(HANDOFF_LEVEL_$(1))),$(HANDOFF_DIR)/$(1)/pads.csv) \
+  $(if $(filter chip,$(HANDOFF_LEVEL_$(1))),$(HANDOFF_DIR)/$(1)/pads.csv) $(HANDOFF_DIR)/$(1)/spares.csv \
   $(addprefix $(HANDOFF_DIR)/$(1)/reports/,signoff.json signoff.txt own_checks/summary.txt \
     $(if $(filter eco/%,$(1)),eco_changes.rpt eco_nets.rpt eco_nets_summary.txt))
 
@@ -84,6 +84,10 @@ $(eval $(call chip_views,eco/chip))
 pad_list = PAD_LEFS="$(LEFS_chip)" PAD_DEF=$(1) PAD_CSV=$(2) PAD_DOC=doc/integration.rst \
   $(OPENROAD) -exit -no_splash scripts/pad_list.tcl
 
+# spare list of a layout, in which every cell must be free
+SPARE_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+spare_list = $(PYTHON) scripts/spare_list.py $(1) --lef $(SPARE_LEF) --out $(2) $(3)
+
 # The ECO's change lists: the cells that the stage added and removed, checked
 # against the frozen and ECO layouts, and every net whose wiring differs, by cause.
 handoff_eco_changes = $(PYTHON) scripts/eco_nets.py $(BUILD_DIR)/chip/final/ecd_chip.def $(call handoff_final,$(1),def) \
@@ -119,11 +123,16 @@ handoff-$(subst /,-,$(1)): $(if $(filter chip,$(HANDOFF_LEVEL_$(1))),$(call hand
 	  > $(HANDOFF_LOGS)/$(1)/pads.log 2>&1; status=$$$$?; \
 	  grep -E '^(FAIL|pad list|Error)' $(HANDOFF_LOGS)/$(1)/pads.log | sed 's|^|$(1): |' | tee $(HANDOFF_LOGS)/$(1)/pads.txt; \
 	  exit $$$$status)
+	@$(call spare_list,$(call handoff_final,$(1),def),$(HANDOFF_DIR)/$(1)/spares.csv,$(if $(filter eco/%,$(1)),--same-as $(HANDOFF_DIR)/frozen/chip/spares.csv)) \
+	  2>&1 | sed 's|^|$(1): |' | tee $(HANDOFF_LOGS)/$(1)/spares.txt; \
+	  test $$$${PIPESTATUS[0]} -eq 0 || { rm -rf $(HANDOFF_DIR)/$(1); exit 1; }
 endef
 $(foreach set,$(HANDOFF_SETS),$(eval $(call handoff_set,$(set))))
 
-# the chips' SDC sessions read the partition's Liberty from its folder
+# the chips' SDC sessions read the partition's Liberty from its folder, and the
+# ECO's spare list is compared with the frozen chip's
 handoff-frozen-chip handoff-eco-chip: handoff-frozen-frontend
+handoff-eco-chip: handoff-frozen-chip
 
 define HANDOFF_README
 Hand-off of Nouadhibou-ECD, written by make handoff (flow/handoff.mk).
@@ -140,8 +149,10 @@ Each folder holds the GDS, the abstract LEF, Liberty at the fast, typ and slow
 corners (each written in a router session of its own), the final netlist, SPEF
 of each corner, the SDC of the func and shift modes and a reports folder. The
 chip folders also hold pads.csv, the pad list found in the layout by
-scripts/pad_list.tcl. The integration notes (Hand-off files) describe each
-file, and SHA256SUMS lists them.
+scripts/pad_list.tcl. Every folder holds spares.csv, the spare cells found in
+the layout by scripts/spare_list.py, each of them still free, and the list of
+eco/chip equals that of frozen/chip. The integration notes (Hand-off files)
+describe each file, and SHA256SUMS lists them.
 
 Each SDC is the committed constraints of its level and mode as a timing session
 of the folder's netlist and parasitics read them, written out again with every
@@ -162,7 +173,7 @@ have read the same DEF and passed its parasitics check.
 endef
 export HANDOFF_README
 
-.PHONY: handoff test-pad-list
+.PHONY: handoff test-pad-list test-spare-list
 handoff: $(addprefix handoff-,$(subst /,-,$(HANDOFF_SETS)))
 	@missing=0; \
 	for file in $(foreach set,$(HANDOFF_SETS),$(call handoff_outputs,$(set))); do \
@@ -175,6 +186,7 @@ handoff: $(addprefix handoff-,$(subst /,-,$(HANDOFF_SETS)))
 	  $(foreach set,$(HANDOFF_SETS),cat $(HANDOFF_LOGS)/$(set)/reports.txt;) \
 	  $(foreach set,$(HANDOFF_SETS),grep -E '^FAIL|^pass [^:]*: [0-9]+ slacks' $(HANDOFF_LOGS)/$(set)/sdc.txt;) \
 	  $(foreach set,$(HANDOFF_SETS),cat $(HANDOFF_LOGS)/$(set)/pads.txt 2>/dev/null;) \
+	  $(foreach set,$(HANDOFF_SETS),cat $(HANDOFF_LOGS)/$(set)/spares.txt;) \
 	  } | sed 's|$(HANDOFF_DIR)/||' > $(HANDOFF_DIR)/README
 	@cd $(HANDOFF_DIR) && find $(HANDOFF_SETS) -type f | LC_ALL=C sort | xargs sha256sum > SHA256SUMS
 	@cd $(HANDOFF_DIR) && find . -type f | LC_ALL=C sort | xargs ls -l | awk '{ printf "%12d  %s\n", $$5, $$9 }'
@@ -216,3 +228,36 @@ test-handoff-reports:
 	  echo "$$case: $$(cat $(HANDOFF_TEST)/$$case.log)"; \
 	done
 	@echo "test-handoff-reports: passed"
+
+# the spare lists of hand-written DEFs: a good one passes, alone and against its own
+# list; an input off the tie net, a loaded output, an island short of a cell, a
+# DEF without spares, a line that is not DEF and a moved spare against the good
+# list must each fail for their own cause
+SPARE_CASE := tests/cases/spare_list
+SPARE_TEST := $(HANDOFF_LOGS)/test-spare-list
+spare_case = $(call spare_list,$(1),$(SPARE_TEST)/$(2).csv,$(3)) > $(SPARE_TEST)/$(2).log 2>&1
+test-spare-list:
+	@rm -rf $(SPARE_TEST) && mkdir -p $(SPARE_TEST)
+	@$(call spare_case,$(SPARE_CASE)/good.def,good) && $(call spare_case,$(SPARE_CASE)/good.def,same,--same-as $(SPARE_TEST)/good.csv) \
+	  || { cat $(SPARE_TEST)/good.log $(SPARE_TEST)/same.log; echo "test-spare-list: the good case failed"; exit 1; }
+	@cat $(SPARE_TEST)/good.log $(SPARE_TEST)/same.log
+	@sed '/ROUTED Metal1 ( 13700 14200 )/a\      this line is not DEF' $(SPARE_CASE)/good.def > $(SPARE_TEST)/unparsed.def
+	@for case in input_open output_loaded missing no_spares unparsed eco_moved; do \
+	  case $$case in \
+	    input_open) expected='^FAIL spare_c1_r0_nand2 (gate): not free, input B on data_q';; \
+	    output_loaded) expected='^FAIL spare_c0_r0_inv_0 (gate): not free, output Y drives data_reg/D';; \
+	    missing) expected='^FAIL spare_c1_r0 differs from the mix of the other islands: lacks nand2';; \
+	    no_spares) expected='^FAIL .*: no spare cells';; \
+	    unparsed) expected="^FAIL .*: NETS: cannot parse 'line'";; \
+	    eco_moved) expected='^FAIL differs from .*: spare_c1_r0_nand2: x_um 111.840 -> 112.320';; \
+	  esac; \
+	  def=$(SPARE_CASE)/$$case.def; options=; \
+	  test $$case = unparsed && def=$(SPARE_TEST)/unparsed.def; \
+	  test $$case = eco_moved && options="--same-as $(SPARE_TEST)/good.csv"; \
+	  ! $(call spare_case,$$def,$$case,$$options) || { echo "test-spare-list: the case $$case passed"; exit 1; }; \
+	  grep -q "$$expected" $(SPARE_TEST)/$$case.log \
+	    || { cat $(SPARE_TEST)/$$case.log; echo "test-spare-list: the case $$case failed for another cause"; exit 1; }; \
+	  test ! -e $(SPARE_TEST)/$$case.csv || { echo "test-spare-list: the case $$case wrote a list"; exit 1; }; \
+	  echo "$$case: $$(head -n 1 $(SPARE_TEST)/$$case.log)"; \
+	done
+	@echo "test-spare-list: passed"

@@ -12,11 +12,14 @@ steps=(
   "synth-chip"
   "place"
   "flow-check"
+  "test-check-floorplan"
   "equiv-frontend"
   "equiv-chip"
   "early-frontend"
   "early-chip"
   "test-eco-nets"
+  "test-spare-list"
+  "test-base-compare"
 )
 
 passed=0
