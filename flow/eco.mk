@@ -17,9 +17,10 @@ ECO_FROZEN_FILES := $(ECO_FROZEN)/final.odb $(addprefix $(ECO_FROZEN)/final/ecd_
   $(FRONTEND_VIEWS) $(FRONTEND_CLOCK) $(BUILD_DIR)/frontend/figures.tcl
 
 # scan_en is held low, so scan flops compare by their functional data, and the
-# scan outputs, which the chains drive and the RTL ties, are not compared
+# scan outputs, which the chains drive and the RTL ties, are not compared; nor
+# are the spare cells, which no synthesized netlist has and the change leaves alone
 ECO_PATCH_OPTIONS := $(addprefix --hold ,$(addsuffix =0,$(SCAN_CONSTANTS))) \
-  $(addprefix --unchecked ,$(addsuffix *,$(SCAN_PORTS))) --solver $(SOLVER)
+  $(addprefix --unchecked ,$(addsuffix *,$(SCAN_PORTS))) --unchecked 'spare_c*' --solver $(SOLVER)
 
 .PHONY: eco-patch eco-layout eco-gds eco-count eco-equiv eco-scan
 eco-patch: $(ECO_CHIP)/patch.txt

@@ -756,7 +756,8 @@ class Design:
         """Every compared point: register functions, macro inputs and output ports."""
         points = {}
         for name, instance in self.registers.items():
-            points[('register', name)] = self.register_function(instance)
+            if not ignored(instance):
+                points[('register', name)] = self.register_function(instance)
         for instance, (master, pins) in self.instances.items():
             cell = self.cells.get(master)
             if cell is None or cell.kind != 'macro' or ignored(instance):

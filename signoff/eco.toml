@@ -143,9 +143,10 @@ stage = "layout"
 reason = "scan flops and chains are added in the layout, and functional mode holds scan_en low"
 
 # The ECO's own targets. The change's share counts every added, removed, resized or moved cell against
-# the frozen chip level's own 27,283 instances without fill (pads, SRAMs and the partition's instance
-# included), as the ECO stage counts them (build/eco/chip/eco_count.txt, frozen_cells); the requirement
-# is fewer than 3%. No frozen cell may move or change size.
+# the 27,283 instances without fill (pads, SRAMs and the partition's instance included) of release 1.0's
+# frozen chip level, as the ECO stage counted them (build/eco/chip/eco_count.txt, frozen_cells). The spare
+# cells of release 1.1 raise that count, so the share against 1.0's is the larger one; the requirement is
+# fewer than 3%. No frozen cell may move or change size.
 [[goal]]
 figure = "eco_changed_percent"
 value = "100 * (cells_added + cells_removed + cells_resized + cells_moved) / 27283"
