@@ -36,11 +36,13 @@ puts "partition $partition: $partition_cells cells"
 read_spef $::env(CHECK_SPEF_TOP)
 read_spef -path $partition $::env(CHECK_SPEF_PARTITION)
 
-# drivers left without parasitics, other than ports and the pads' own pins
+# drivers left without parasitics, other than ports, the pads' own pins and
+# outputs that drive no net (the spare gates'), which have no wire to extract
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
 set missing {top 0 partition 0}
+set open_outputs 0
 set section ""
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ (partially )?unannotated drivers} $line]} {
@@ -50,9 +52,16 @@ foreach line [split $annotation \n] {
     if {[llength [get_ports -quiet $driver]] || [string match */pad $driver]} {
       continue
     }
+    set pin [get_pins -quiet $driver]
+    set nets [lsearch -all -inline -not -exact [get_nets -quiet -of_objects $pin] NULL]
+    if {[llength $pin] == 1 && [llength $nets] == 0} {
+      incr open_outputs
+      continue
+    }
     dict incr missing [expr {[string match $partition/* $driver] ? "partition" : "top"}]
   }
 }
+puts "$open_outputs outputs drive no net and need no parasitics"
 set nets [llength [get_nets -hierarchical *]]
 set allowed [expr {max(1, $nets / 1000)}]
 result [expr {[dict get $missing top] + [dict get $missing partition] <= $allowed}] \
