@@ -121,3 +121,47 @@ the same form (S1 to S4).
      - low
      - Each scan output passes an AND with ``test_mode``, and the chain ends on that gate.
      - gate-level runs of the chip bench (``scan_out`` must stay low); scan flush
+
+Release 1.1
+-----------
+
+The plan of release 1.1 (spare cells and the partition's clock tree) was reviewed once against the
+requirements and the plan, for faults of every kind. Its findings follow in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - One tie-low cell per island drove every spare input, 27 pins against the fanout limit of 8. The
+       fanout check failed at every island, and repair could not split the nets of protected cells.
+     - high
+     - Each island has three tie cells for its 17 inputs (6, 6 and 5 loads), counted in the mix.
+     - floorplan check (``tie nets within 8 loads``, every tie net of the level); sign-off's electrical check
+       in run record 14
+   * - P2
+     - Spare flip-flops had their clock pins tied low. The timer reports such a register as unclocked, which
+       fails the constraint check in both modes, and a later change using one had to join a clock leaf
+       already at 8 sinks or add an unbalanced leaf.
+     - high
+     - Spare flip-flops are ordinary sinks of the clock and datapath reset trees and sit in the scan chains,
+       with only D tied low.
+     - floorplan check (spare flip-flops on the clock, the reset and the scan enable, and in a chain);
+       sign-off's constraint check of both modes in run record 14
+   * - P3
+     - Spares were protected right after global placement, before the tree. The tree builder stops on a
+       protected flip-flop, so neither level would get a tree.
+     - high
+     - Only the spare gates and tie cells are protected; the flip-flops stay free and are placed fixed.
+     - run record 14: both trees built by the flow with the spares in place, every spare flip-flop a sink
+   * - P4
+     - The late change made again could take a spare flip-flop. The ECO's unchanged [frozen] table then
+       failed on a new clock sink it did not name, and the spare list still showed the taken spare as free.
+     - medium
+     - The ECO stage takes no spare, and the base's spare list holds for the ECO's chip.
+     - hand-off: the ECO chip's ``spares.csv`` must equal the frozen chip's (``make handoff``); run record 14

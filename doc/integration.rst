@@ -403,8 +403,9 @@ Spare cells
 ~~~~~~~~~~~
 
 Both levels hold islands of spare cells on a grid of about 250 um, for a later change that alters only the
-metal and via layers. An island ``spare_cC_rR`` is named after the column and row of its tile, and its cells
-``spare_cC_rR_ROLE``:
+metal and via layers. The spare cells are FIXED in the DEF, and their gates and tie cells carry the
+database's dont-touch mark, which the DEF does not. An island ``spare_cC_rR`` is named after the column and
+row of its tile, and its cells ``spare_cC_rR_ROLE``:
 
 .. list-table::
    :header-rows: 1

@@ -184,9 +184,25 @@ south edge, north in the channel between the partition and the first SRAM column
 to a tap at the middle of its region's sinks, and an ordinary clock tree is built below each tap. Delay at
 the start of the early branches brings every region's mean arrival to the latest one, first on estimated
 wires and again on the extracted ones. The partition's registers count with the arrival at its pin plus
-their own tree, 1.64 to 1.78 ns at the slow corner. The test inputs of the clock muxes have a branch of their
+their own tree, which its timing views give. The test inputs of the clock muxes have a branch of their
 own. Insertion from the pad stays within 3.5 ns and the skew within 0.6 ns over all ``core_clk`` sinks of
 both levels, measured flat.
+
+The partition's tree is built the same way. Its clock pin is on the south edge of a strip 2,018.52 um
+long, and its 5,432 registers sit behind 1,368 loads of the pin net (registers and clock gates). A root
+buffer at the pin drives a trunk of 16x buffers north along the middle of the strip, one every 500 um as
+at the top. The strip is cut into five bands of 400.7 um, each fed from a tap at the middle of its loads,
+which hangs on the trunk net nearest below it. Five bands keep each tap's tree to about 275 loads within
+200 um of the tap, which the tree builder covers in three levels of clusters of 8 (the fanout limit). At
+500 um a trunk buffer drives about 0.1 pF with a transition near 0.05 ns and 0.13 to 0.17 ns a stage at
+the slow corner, so the far band, 1.8 mm from the pin, is reached through four trunk buffers. The tree
+builder's own root buffer behind each tap only adds a stage, so the tap takes over its loads. Delay cells
+and trim buffers (2x, 4x and 8x) go in front of the early bands' taps until each band's mean arrival is
+within 50 ps of the latest. On estimated wires the far band reads up to 0.2 ns later than on extracted
+ones, so the tree is balanced only to within 0.2 ns and the routed stage adds the rest. The aim is an
+insertion below 1.64 ns at the slow corner and a band-to-band spread of the mean within 0.05 ns. Routed,
+the partition's registers are clocked 1.315 to 1.482 ns after its pin at the slow corner (0.523 to 0.597
+ns at the fast one), and the band means lie within 36 ps (run record 14).
 
 ``adc_clk`` and ``spi_clk`` are asynchronous to the core. Every crossing is a two-flop synchronizer or a held
 word qualified by one, bounded by a maximum delay of at most 8.5 ns. The ADC FIFO's Gray pointers cross
@@ -291,3 +307,84 @@ the Metal1 rails, with Metal5 straps crossing each SRAM's Metal4 supply pins, an
 supply pads. The partition carries Metal1 rails, Metal5 straps and TopMetal1 straps, which are its supply
 pins, and the chip joins them from TopMetal2. The 3% static drop per rail is shared as 2% at the top
 and 1% in the partition.
+
+Spare cells
+~~~~~~~~~~~
+
+Both levels carry islands of spare cells, so that a later fix can be made in the metal and via layers
+alone. The core of each level is cut into tiles of about 250 um, the count on each side being the core's
+extent over 250 um rounded, and every tile that has room for an island outside the macro halos and the
+placement blockages gets one, at the free place nearest its middle. An island is named ``spare_cC_rR``
+after its tile's column and row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Tiles
+     - Tile (um)
+     - Islands
+     - Cells
+     - Area (um2)
+     - Share of the core
+   * - frontend
+     - 2 x 8
+     - 203.0 x 250.4
+     - 16
+     - 208
+     - 3,687
+     - 0.45%
+   * - chip
+     - 9 x 9
+     - 247.4 x 247.0
+     - 67
+     - 871
+     - 15,439
+     - 0.31%
+
+The pitch follows from the reach of the weakest spare gate. At the slow corner, with the signal wire of
+the layout estimate (0.173 fF and 2.07 ohm per um) and one register input as load, NOR2, AOI21 and XOR2
+of drive 1 reach the transition limit of 0.75 ns at about 300 um of wire. An island near the middle of
+its tile reaches any register in the tile through at most half a tile in each direction, 250 um of wire,
+where these gates give 0.61 to 0.63 ns of transition and 0.59 to 0.65 ns of delay, far below the period
+of 8.51 ns. The 4x buffer drives the longer wires that a fix may need.
+
+The mix follows what small fixes take: a counter or compare bit, an enable gate and a read-mux leg. The
+late change added 452 cells, of which 32 were scan flip-flops, 210 buffers and inverters, 74 AOI22 for
+read-mux legs and most of the rest two- and three-input NAND, NOR, XOR and OAI gates. Each island
+therefore holds the following cells.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Connection
+   * - ``dff_0``, ``dff_1``
+     - ``sg13g2_sdfrbpq_1``
+     - clock, datapath reset and ``scan_en`` as every register, in a scan chain, D tied low
+   * - ``mux2``, ``nand2``, ``nor2``, ``xor2``, ``a21oi``
+     - ``sg13g2_mux2_1``, ``sg13g2_nand2_1``, ``sg13g2_nor2_1``, ``sg13g2_xor2_1``, ``sg13g2_a21oi_1``
+     - inputs tied low, output open
+   * - ``inv_0``, ``inv_1``, ``buf_4``
+     - ``sg13g2_inv_1``, ``sg13g2_buf_4``
+     - input tied low, output open
+   * - ``tie_0`` to ``tie_2``
+     - ``sg13g2_tielo``
+     - 17 inputs shared as 6, 6 and 5 loads, within the fanout limit of 8
+
+Islands are fixed in place, and the gates and tie cells are kept from sizing, buffering and removal. The
+spare flip-flops are not protected, because the tree builder stops on a protected flip-flop. They are
+ordinary sinks of the clock tree and the datapath reset tree and sit in the scan chains in placement
+order, so a fix that uses one moves only its D and Q wires. The 1,079 spares are 2.1% of the instances
+of both levels (0.9% of the partition's, 3.1% of the top's) and 0.39% of the chip's core. With them,
+the starting utilization is 60.41% in the partition (59.96% without) and 53.47% at the chip (53.08%
+without).
+
+The frontend channel, the column channel and the east strip lie under partial placement blockages, which
+keep them at 30% for the routes between bands, and a fixed cell under a blockage fails the placement
+check. The west channel has 30 um of rows beside the partition's halo, narrower than an island (33.6 um).
+These channels get no island, and the tiles over them take theirs in the bands. A register in a channel
+can be up to about 300 um from the nearest island, which the weakest spare gates still reach within the
+transition limit.
+
