@@ -374,17 +374,18 @@ corner:
      - Mean arrival at the partition's registers
      - Arrival at the reference pin
    * - fast (1.32 V, -40 C)
-     - 0.737 ns
-     - 0.737 ns
+     - 0.610 ns
+     - 0.610 ns
    * - typ (1.20 V, 25 C)
-     - 1.076 ns
-     - 1.076 ns
+     - 0.891 ns
+     - 0.890 ns
    * - slow (1.08 V, 125 C)
-     - 1.690 ns
-     - 1.690 ns
+     - 1.391 ns
+     - 1.391 ns
 
-The figures are those of the frozen partition, measured by ``make handoff`` from the sign-off run's
-parasitics (``reports/sdc_func_arrivals.txt``) in run record 13. ``make handoff`` reads every
+The figures are those of the frozen partition of release 1.1, measured by ``make handoff`` from the
+sign-off run's parasitics (``reports/sdc_func_arrivals.txt``) in run record 14; release 1.0's partition
+had 0.737, 1.076 and 1.690 ns (run record 13). ``make handoff`` reads every
 SDC again in a fresh session for each corner with only the folder's netlist, Liberty and parasitics and the
 kit's Liberty, and fails on any error or warning from the SDC, and on any port slack or port budget more than
 10 ps from the sign-off run's.

@@ -233,3 +233,30 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 467,959
+   * - 14
+     - frontend
+     - release 1.1 closure: spare cells, partition tree by design; record written; SIGNOFF PASS
+     - +0.522
+     - 0
+     - +0.106
+     - none over free tracks
+     - 0
+     - 561,018
+   * - 14
+     - chip
+     - release 1.1 closure: spare cells, top balanced to the new partition; record written; SIGNOFF PASS
+     - +0.382
+     - 0
+     - +0.095
+     - none over free tracks
+     - 0
+     - 480,215
+   * - 14
+     - eco
+     - the late change made again on the release 1.1 base; record written; SIGNOFF PASS
+     - +0.004
+     - 0
+     - +0.095
+     - none over free tracks
+     - 0
+     - 487,910

@@ -8,47 +8,64 @@ that repeats from one revolution to the next, and streams the residuals out on a
 clock is 117.5 MHz. The chip has two levels, the top level `chip` and the hardened partition
 `frontend` (excitation and demodulation), 12 SRAMs of 512 x 64 bits and 72 pads in the 18-a-side
 order of the QFN it replaces. After sign-off, a late change (a residual threshold that keeps defects
-out of the learned background) was built as an ECO on the signed-off chip.
+out of the learned background) was built as an ECO on the signed-off chip. Release 1.1 is a base-layer
+revision: both levels carry islands of spare cells for later fixes in metal alone, and the partition's
+clock tree is built from the floorplan like the top's.
 
 <img src="doc/images/chip_layout.png" width="400" alt="routed layout of the chip">
 
-The picture is the routed chip of the flow (`make flow`, `build/chip/final.png`).
+The picture is the routed chip of the flow (`make flow`, `build/chip/final.png`), release 1.1.
 
-**Release 1.0, signed off**, at commit `6395721` (tag `v1.0`). One `make signoff` with `--release` from
-an empty build at that commit gave SIGNOFF PASS for the `frontend`, the `chip` and the late change's `eco`
-configuration, every one of the project's own checks passed on the frozen chip and on the ECO's chip, and
-`make handoff` wrote and checked the hand-off of both (run record 13). `signoff/pending` is empty.
+**Release 1.1**: the closure run of run record 14 wrote the sign-off record at the scripts of commit
+`6d6ddd8`, and the record was committed in `136454c`, which is the release commit. Its release run,
+`make signoff` with `--release` from an empty build at that commit, is run record 15.
+
+**Release 1.0, signed off**, at commit `6395721`: `make signoff` with `--release` from an empty build
+gave SIGNOFF PASS for the `frontend`, the `chip` and the late change's `eco` configuration, every own
+check passed on both chips, and `make handoff` completed (run record 13).
+
+`signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from the release run of run record 13, at commit `6395721`: `make signoff
-SIGNOFF_OPTIONS=--release` in a fresh clone with an empty build, and `make handoff` after it.
+Every figure comes from the closure run of release 1.1 (run record 14: layouts and sign-off at the
+scripts of commit `6d6ddd8`, own checks at `1f7f705`, record committed in `136454c`); release 1.0's
+figure follows in parentheses where it differs.
 
 | Target | Limit | Frozen design | ECO | Source |
 |---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (28 checks); chip PASS (31 checks) | eco PASS (32 checks) | `signoff --release` |
-| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.735 ns; chip +0.234 ns | +0.127 ns | sign-off slack |
-| Hold, every corner | slack >= 0 | frontend +0.038 ns; chip +0.115 ns | +0.117 ns | sign-off slack |
-| Flat timing over both levels, both modes | slack >= 0 | setup +0.234 ns, hold +0.096 ns | setup +0.127 ns, hold +0.096 ns | `make check-flat-timing` |
-| Clock insertion from the `clk` pad | <= 3.5 ns | 3.233 ns (slow), 1.433 ns (fast) | 3.239 ns (slow), 1.433 ns (fast) | `make check-clock-tree` |
-| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns | 0.300 ns (slow), 0.161 ns (fast) | 0.307 ns (slow), 0.159 ns (fast) | `make check-clock-tree` |
-| Encoder edge to updated angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 35.9 ns with the pad | 36.1 ns with the pad | tracker unit bench, `make check-encoder-latency` |
+| Sign-off | SIGNOFF PASS | frontend PASS (27 checks); chip PASS (30 checks); record written | eco PASS (31 checks) | `signoff --record` |
+| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.522 ns (+0.735); chip +0.382 ns (+0.234) | +0.004 ns (+0.127) | sign-off slack |
+| Hold, every corner | slack >= 0 | frontend +0.106 ns (+0.038); chip +0.095 ns (+0.115) | +0.095 ns (+0.117) | sign-off slack |
+| Flat timing over both levels, both modes | slack >= 0 | setup +0.382 ns, hold +0.095 ns | setup +0.004 ns, hold +0.095 ns | `make check-flat-timing` |
+| Clock insertion from the `clk` pad cell's pad pin | <= 3.5 ns | 3.312 ns slow (3.233), 1.495 ns fast | 3.325 ns slow, 1.496 ns fast | `make check-clock-tree` |
+| Clock insertion from the package pin `clk` | | 3.464 ns slow (3.385), 1.557 ns fast | 3.477 ns slow, 1.558 ns fast | `make check-clock-tree` (`clock_insertion_from_port_ns`) |
+| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns | 0.323 ns slow (0.300), 0.202 ns fast | 0.335 ns slow, 0.203 ns fast | `make check-clock-tree` |
+| Partition's own insertion, slow corner | below 1.64 ns | 1.315 to 1.482 ns (1.640 to 1.781) | frontend unchanged | flow's routed clock report |
+| Partition's band means | within 0.05 ns | 1.390 to 1.426 ns (36 ps) | frontend unchanged | flow's routed clock report |
+| Spare cells | about 250 um pitch, under 0.5% of the core | 83 islands, 1,079 cells, 2.1% of instances, 0.39% of the chip's core | the same 871 at the top, all free | floorplan check, `spares.csv` |
+| Encoder edge to angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 36.0 ns with the pad | 36.0 ns with the pad | tracker unit bench, `make check-encoder-latency` |
 | Core cycles per ADC sample pair | <= 6 | 6 | 6 | chip bench, workload run |
 | Spin rate tracked | >= 3,000 rpm | 3,100 rpm | 3,100 rpm | chip bench, workload run |
 | Die | 3,027 um square | 9,162,729 um2 | 9,162,729 um2 | sign-off goal |
-| Starting utilization | 53% | 53.1% (56.8% after the tree and repair) | unchanged outline | `make check-utilization` |
-| Static IR drop | 2% chip, 1% frontend | chip 0.51%, frontend 0.45% | chip 0.51% | sign-off ir |
-| DC electromigration | technology limits | worst 43.9% (chip), 52.7% (frontend) of the limit | worst 43.9% (chip) of the limit | `make check-em` |
-| Standard cells (estimate 31,000) | 1.5 x limits | 33,677 at synthesis (18,357 frontend, 15,320 chip) | 15,564 chip (patched synthesis) | sign-off size |
+| Starting utilization | 53% | 53.1% (53.47% with the spares; 57.4% after the tree and repair) | unchanged outline | `make check-utilization` |
+| Static IR drop | 2% chip, 1% frontend | chip 0.53%, frontend 0.59% | chip 0.53% | sign-off ir |
+| DC electromigration | technology limits | worst 47.2% (chip), 55.0% (frontend) of the limit | worst 47.2% (chip) of the limit | `make check-em` |
+| Standard cells (estimate 31,000) | 1.5 x limits | 33,703 at synthesis (18,357 frontend, 15,346 chip) | 15,569 chip (patched synthesis) | sign-off size |
 | SRAMs | 12 | 12 | 12 | |
 | DRC and LVS | clean, no waiver | frontend and chip clean | clean | sign-off drc, lvs |
-| Scan | 2 chains, within 10% | 4,511 and 4,510 flip-flops, flush passes | 4,528 and 4,526, the 33 new flip-flops at the chains' ends; flush passes | `make check-scan-shift` |
+| Scan | 2 chains, within 10% | 4,594 and 4,593 flip-flops (166 spares among them), flush passes | 4,611 and 4,609; flush passes | `make check-scan-shift` |
 | Outputs known after reset, four states | none unknown | 0 on RTL and netlists | 0 on the patched RTL and netlist | `make check-four-state` |
 | Coverage | 90% lines and branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | 96.8% / 95.0% (with the threshold run) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | 27 / 18 | sign-off mutants |
-| Power at the workload | | chip 64.9 mW, frontend 33.6 mW | 65.1 mW | sign-off power |
-| ECO: cells added, removed, resized or moved | < 3% of 27,283 | | 452 added, 144 removed, 0 resized, 0 moved: 2.18% | sign-off frozen and goals |
-| Hand-off SDC read alone, port slack against sign-off | within 10 ps, no message | no message; 0.44 ps worst (frontend), under 0.01 ps (chip) | no message; under 0.01 ps | `make handoff` |
+| Power at the workload | | chip 69.1 mW (64.9), frontend 36.0 mW (33.6) | 69.3 mW | sign-off power |
+| ECO: cells added, removed, resized or moved | < 3% | | 581 added, 132 removed, 0 resized, 0 moved: 2.61% of 1.0's 27,283 (2.18%); 2.55% of 1.1's 27,961 | sign-off frozen and goals; ECO stage count |
+| Base against release 1.0 | unchanged | die, 562 fixed components and all pins of both levels the same | the same | `make base-compare` |
+
+The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
+`clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
+from the package pin adds the time that the board's driver, as the constraints give it, takes to charge
+the pad (0.15 ns), which depends on the board and not on the chip. Both are within the limit.
 
 ## Status
 
@@ -62,35 +79,40 @@ Closed:
 - The datapath reset as a buffer tree of its own, and the top's clock as branches by region from the
   clock pad, balanced on the extracted wires (run record 08).
 - The chip's DRC and LVS on the GDS with its pad ring, after the fill was fixed (run record 09).
-- The frontend's bench arrangement at a release (run record 10).
 - The late change as patches in `eco/` and a scripted ECO stage on the routed chip (run record 11).
 - The hand-off of both (`make handoff`, described in the integration notes): GDS, views, netlists,
-  SPEF, the pad list, each layout's sign-off report, worst paths and own checks, the ECO's change lists,
-  and SDC that reads alone with every budget as a number (run record 13).
+  SPEF, the pad list, the spare list, each layout's sign-off report, worst paths and own checks, the
+  ECO's change lists, and SDC that reads alone with every budget as a number.
 - Release 1.0 (run record 13).
+- Spare-cell islands in both levels, held by the floorplan check, and the partition's clock tree by
+  design, with the late change made again on the new base (run record 14). Against release 1.0 the
+  die, pads, macros, pins, RTL, constraints and limits are unchanged (`make base-compare`).
 
 Open:
 
 - Five chip mutants and two frontend mutants survive. Each is argued in `tb/surviving_mutants.rst`, and the
   ECO's two in `tb/threshold_mutants.rst` (in `eco/tb.patch`).
-- The ECO is not metal-only. Of the 1,059 nets whose wiring differs from the frozen chip, 853 gained, lost
-  or moved a pin, and 206 with unchanged pins were moved by the detailed router around the new cells and
-  wires. The stage itself destroys the wires only of nets whose pins changed (run record 11, Rerouted nets).
-- The partition's own clock tree (1.64 to 1.78 ns) was left as built. The flat figures meet their limits
-  with 0.27 ns and 0.30 ns in hand.
-- The sign-off command refuses `--release` and `--record` in one run, so the release run compared its
-  figures with the record of run 12 (within 2%, every item) and did not write the record again.
+- The ECO's setup margin is 4 ps, on the late change's threshold compare into `u_core.u_notch.exceeded`
+  (0.127 ns in release 1.0). It meets the limit; the ECO stage was kept as in release 1.0.
+- The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
+  moves nets with unchanged pins near them (run record 11, Rerouted nets).
+- The partition's tree costs 2.1 mW more clock power than release 1.0's single tree, and the spares 0.9 mW.
+  The top gained no insertion from the faster partition (run record 14, The chip).
+- The three channels under partial placement blockages and the west channel hold no spare island; a
+  register there can be up to about 300 um from one.
+- The kit's stricter antenna deck for diodes at the partition's edge has not been run on release 1.1's GDS.
 
 ## Use
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels, and the ECO's net comparison on its test case |
-| `make flow` | both levels from RTL to GDS, with pictures and the floorplan checks |
+| `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels, and the failing-case tests of the floorplan check, the ECO's net comparison, the spare list and the base comparison |
+| `make flow` | both levels from RTL to GDS, with pictures and the floorplan checks (spare cells included) |
 | `make signoff` | everything from a clean checkout to GDS, the late change's ECO included, then the whole sign-off of the frontend, the chip and the ECO, and the project's own checks on both chips; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make eco-own-checks` | the project's own checks on the ECO's layout |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, reports and pad list of the frozen levels and of the late change's chip in `build/handoff/`, with each SDC read alone and compared with sign-off, and the pad list with the integration notes |
-| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets` | the hand-off's and the ECO's own checks on bad inputs, each of which must fail |
+| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets`, `test-check-floorplan`, `test-spare-list`, `test-base-compare` | the hand-off's, the ECO's, the floorplan check's and the base comparison's own checks on bad inputs, each of which must fail |
+| `make base-compare BASE_BUILD=DIR` | die, fixed components and pins of each final layout against those of an older release's build in DIR |
 | `make own-checks` | the project's own checks: flat timing, clock tree, utilization, scan flush, four-state run, encoder latency, electromigration |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; every result in it is rebuilt
