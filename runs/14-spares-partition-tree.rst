@@ -317,6 +317,21 @@ spare list::
 ``eco/``, ``model/``, ``tb/`` and ``designs/``. In ``signoff/`` only the comment of the ECO's share goal in
 ``eco.toml`` changed, which now names release 1.0's count as the base.
 
+Review findings
+---------------
+
+The release 1.1 findings of the design review (P1 to P3 high, P4 medium) were checked on this run:
+
+- P1, tie fanout: every tie net of both levels holds at most 8 loads (floorplan check, most 6 on a spare
+  tie net), and sign-off's electrical check found 0 pins over the fanout limit in both modes at all three
+  corners, at both levels.
+- P2, spare flip-flops clocked: sign-off's constraint check reports ``0 register clock pins have no
+  clock`` in func and in shift at both levels, with all 166 spare flip-flops in place.
+- P3, tree built with the spares in place: both trees were built by the flow with the spare flip-flops
+  among the sinks. The partition's clock reaches 5,432 registers (5,400 and its 32 spares) and the own
+  clock check counts 3,409 top sinks (3,275 and 134 spares).
+- P4, the ECO takes no spare: the ECO chip's spare list equals the frozen chip's, 871 cells.
+
 Hand-off
 --------
 
