@@ -260,3 +260,30 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 487,910
+   * - 15
+     - frontend
+     - release 1.1 sign-off from a clean checkout at ``136454c``, SIGNOFF PASS
+     - +0.522
+     - 0
+     - +0.106
+     - none over free tracks
+     - 0
+     - 561,018
+   * - 15
+     - chip
+     - release 1.1 sign-off from a clean checkout at ``136454c``, SIGNOFF PASS
+     - +0.382
+     - 0
+     - +0.095
+     - none over free tracks
+     - 0
+     - 480,215
+   * - 15
+     - eco
+     - release 1.1 sign-off from a clean checkout at ``136454c``, SIGNOFF PASS
+     - +0.004
+     - 0
+     - +0.095
+     - none over free tracks
+     - 0
+     - 487,910

@@ -16,25 +16,27 @@ clock tree is built from the floorplan like the top's.
 
 The picture is the routed chip of the flow (`make flow`, `build/chip/final.png`), release 1.1.
 
-**Release 1.1**: the closure run of run record 14 wrote the sign-off record at the scripts of commit
-`6d6ddd8`, and the record was committed in `136454c`, which is the release commit. Its release run,
-`make signoff` with `--release` from an empty build at that commit, is run record 15.
+**Release 1.1, signed off**, at commit `136454c`. One `make signoff` with `--release` from an empty
+build at that commit gave SIGNOFF PASS for the `frontend`, the `chip` and the late change's `eco`
+configuration, comparing every figure with the record that the closure run wrote (run record 14), every
+own check passed on the frozen chip and on the ECO's chip, and `make handoff` wrote and checked the
+hand-off of both (run record 15). Against release 1.0 the die, pads, macros, pins, RTL, constraints and
+limits are unchanged.
 
-**Release 1.0, signed off**, at commit `6395721`: `make signoff` with `--release` from an empty build
-gave SIGNOFF PASS for the `frontend`, the `chip` and the late change's `eco` configuration, every own
-check passed on both chips, and `make handoff` completed (run record 13).
+**Release 1.0**, signed off at commit `6395721` in the same way, is run record 13; it had no spare cells
+and one default clock tree in the partition.
 
 `signoff/pending` is empty.
 
 ## Targets and results
 
-Every figure comes from the closure run of release 1.1 (run record 14: layouts and sign-off at the
-scripts of commit `6d6ddd8`, own checks at `1f7f705`, record committed in `136454c`); release 1.0's
-figure follows in parentheses where it differs.
+Every figure comes from the release run of release 1.1 at commit `136454c` (run record 15), whose
+layouts are those of the closure run, byte for byte (run record 14, which reads the figures against
+release 1.0); release 1.0's figure follows in parentheses where it differs.
 
 | Target | Limit | Frozen design | ECO | Source |
 |---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | frontend PASS (27 checks); chip PASS (30 checks); record written | eco PASS (31 checks) | `signoff --record` |
+| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (28 checks); chip PASS (31 checks) | eco PASS (32 checks) | `signoff --release` |
 | Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.522 ns (+0.735); chip +0.382 ns (+0.234) | +0.004 ns (+0.127) | sign-off slack |
 | Hold, every corner | slack >= 0 | frontend +0.106 ns (+0.038); chip +0.095 ns (+0.115) | +0.095 ns (+0.117) | sign-off slack |
 | Flat timing over both levels, both modes | slack >= 0 | setup +0.382 ns, hold +0.095 ns | setup +0.004 ns, hold +0.095 ns | `make check-flat-timing` |
@@ -87,6 +89,7 @@ Closed:
 - Spare-cell islands in both levels, held by the floorplan check, and the partition's clock tree by
   design, with the late change made again on the new base (run record 14). Against release 1.0 the
   die, pads, macros, pins, RTL, constraints and limits are unchanged (`make base-compare`).
+- Release 1.1 (run record 15).
 
 Open:
 
@@ -100,7 +103,9 @@ Open:
   The top gained no insertion from the faster partition (run record 14, The chip).
 - The three channels under partial placement blockages and the west channel hold no spare island; a
   register there can be up to about 300 um from one.
-- The kit's stricter antenna deck for diodes at the partition's edge has not been run on release 1.1's GDS.
+- The kit's antenna deck, made stricter for diodes at the partition's edge, found no marker on the frozen
+  chip's GDS, but it ran once as a probe, not as a check shown failing, and not on the ECO's chip (run
+  record 15).
 
 ## Use
 
