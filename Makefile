@@ -10,6 +10,7 @@ include flow/check_floorplan.mk
 include scripts/checks.mk
 include tools/own_checks.mk
 include eco/eco.mk
+include metal/metal.mk
 include flow/handoff.mk
 include flow/handoff_sdc.mk
 include flow/base_compare.mk
@@ -80,19 +81,21 @@ equiv: $(addprefix equiv-,$(LEVELS))
 ci:
 	@bash scripts/ci.sh
 
-# Everything from a clean checkout: both levels and the late change's ECO to
-# GDS, the whole sign-off of each and the own checks of both chips. The printed
+# Everything from a clean checkout: both levels, the late change's ECO and its
+# metal revision to GDS, the whole sign-off of each and the own checks of the
+# three chips. The printed
 # report of each configuration is kept beside its run folder for the hand-off.
 # SIGNOFF_OPTIONS passes options to every configuration, for example
 # "--release --record" for a release run that renews runs/signoff.csv.
 SIGNOFF_OPTIONS ?=
-SIGNOFF_CONFIGURATIONS := frontend chip eco
+SIGNOFF_CONFIGURATIONS := frontend chip eco metal
 SIGNOFF_TIMES := $(BUILD_DIR)/signoff/times.txt
 signoff:
 	@mkdir -p $(BUILD_DIR)/signoff
 	@echo "# stage seconds, make signoff $(SIGNOFF_OPTIONS)" > $(SIGNOFF_TIMES)
 	@start=$$(date +%s); $(MAKE) flow && echo "flow $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
 	@start=$$(date +%s); $(MAKE) eco-layout eco-gds && echo "eco $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
+	@start=$$(date +%s); $(MAKE) metal-synth metal-layout metal-gds && echo "metal $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGURATIONS); do \
 	  start=$$(date +%s); \
@@ -100,7 +103,7 @@ signoff:
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	  echo "signoff-$$config $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES); \
 	done; \
-	for checks in own-checks eco-own-checks; do \
+	for checks in own-checks eco-own-checks metal-own-checks; do \
 	  start=$$(date +%s); \
 	  $(MAKE) $$checks || status=1; \
 	  echo "$$checks $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES); \

@@ -197,12 +197,14 @@ Chip registers
      - 0x0000_0000
      - sticky events, cleared by writing 1: [0] ``FIFO_OVERFLOW``, [1] ``EMPTY_SLOT``,
        [2] ``INDEX_MISMATCH``, [3] ``BIN_OVERRUN``, [4] ``RECORD_DROP``, [5] ``CLEAR_DROP``,
-       [6] ``ENCODER_ERROR``; levels, read only: [8] ``REF_VALID``, [9] ``CLEAR_BUSY``
+       [6] ``ENCODER_ERROR``, [7] ``THRESHOLD_HIT`` (metal revision only, see below); levels, read
+       only: [8] ``REF_VALID``, [9] ``CLEAR_BUSY``
    * - 0x03
      - ``IRQ_ENABLE``
      - RW
      - 0x0000_0000
-     - [6:0] one enable per sticky event of ``STATUS``
+     - [6:0] one enable per sticky event of ``STATUS``, [7] enable of ``THRESHOLD_HIT`` (metal
+       revision only)
    * - 0x04
      - ``ADC_TIMING``
      - RW, R
@@ -232,6 +234,8 @@ Chip registers
        reads 0, writes ignored; after the late change: the residual threshold, see Late change below)
 
 The interrupt is ``irq`` = OR over i of (``STATUS[i]`` AND ``IRQ_ENABLE[i]``), i = 0 to 6, registered.
+In the metal revision the OR runs over i = 0 to 7. In the frozen design and the late change, bit 7 of
+``STATUS`` and of ``IRQ_ENABLE`` reads 0 and writes to it are ignored.
 
 Frontend registers
 ------------------
@@ -329,6 +333,61 @@ Taking effect
    any bin (Conflicts on one register or resource). Bins that arrive while the clear runs or waits are
    dropped as before, so the first bin learned after a clear always sees the threshold at 0 unless the
    host has written it since.
+
+Metal revision: threshold alarm
+-------------------------------
+
+The metal revision is the late change's chip with a threshold alarm added in the metal and via layers
+alone, built from spare cells. It keeps everything of the late change and adds the two register bits
+below. With ``THRESHOLD`` = 0 and ``IRQ_ENABLE[7]`` never written to 1, every pin behaves as on the late
+change's chip, bit for bit. The only other visible difference is that ``IRQ_ENABLE[7]`` reads back what
+was written.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bit
+     - Name
+     - Access
+     - Reset
+     - Function
+   * - ``STATUS[7]``
+     - ``THRESHOLD_HIT``
+     - R, W1C
+     - 0
+     - sticky, set once for every bin that exceeds a non-zero ``THRESHOLD``
+   * - ``IRQ_ENABLE[7]``
+     - enable
+     - RW
+     - 0
+     - enables ``THRESHOLD_HIT`` onto ``irq``
+
+Event
+   A bin exceeds the threshold as defined under Late change: residual threshold, whatever
+   ``NOTCH_ENABLE`` is. The event is the single cycle in which ``bin_done`` is 1 and the notch's register
+   ``exceeded`` is 1. Both are register outputs. ``bin_done`` is 1 for exactly one cycle per bin, two
+   cycles after the bin's last residual with ``NOTCH_ENABLE`` = 0 and one cycle after its last update
+   write with ``NOTCH_ENABLE`` = 1. ``exceeded`` is cleared only at the next bin's admission, which
+   cannot come before the cycle after ``bin_done``, and is set in the cycle after each residual over
+   the threshold. At ``bin_done`` it therefore holds the answer of the whole bin, its last residual
+   included, in both settings. Because the bit is set at ``bin_done`` and not while the bin's residuals
+   are compared, a clear written while the bin is still in flight is undone only at that bin's
+   ``bin_done``, once, and never by a later cycle of the same bin.
+
+Clear and conflicts
+   Writing ``STATUS`` with bit 7 at 1 clears the bit, as for bits 0 to 6. An event in the same cycle as
+   the clearing write wins, so the bit stays set. Only a chip register write clears it: a frontend write
+   (addresses 0x40 to 0x7F) with data bit 7 at 1 leaves it as it is, even at 0x42, whose low six bits
+   equal those of ``STATUS``. Likewise a frontend read at 0x42 or 0x43 returns the frontend's register
+   with no part of either new bit in it.
+
+Reset
+   Both bits are reset by the chip reset only. ``CONTROL.DP_RESET`` and ``CONTROL.ADC_RESET`` leave
+   them as they are. While the datapath is held in reset no bin completes, so no event occurs.
+
+Interrupt
+   ``irq`` is registered, so it rises in the cycle after the bit and its enable are both 1, and it falls
+   in the cycle after the clear or after the enable is written to 0.
 
 Datapath arithmetic
 -------------------
