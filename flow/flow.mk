@@ -190,3 +190,4 @@ $(BUILD_DIR)/%/check_floorplan.rpt: $(BUILD_DIR)/%/place.odb scripts/check_floor
 	@echo "$*: floorplan checks passed"
 
 include $(FLOW_DIR)/eco.mk
+include $(FLOW_DIR)/metal.mk

@@ -88,6 +88,28 @@ def fill(name, pitch, parts, region):
     return remaining
 
 
+# A metal revision fills only the layers that it changed, and takes every other layer's fill from the
+# layout that it revises, so that those masks stay as they were.
+refill = globals().get("layers")
+if refill:
+    refill = refill.split(",")
+    tiles = [tile for tile in tiles if tile[0] in refill]
+    kept = pya.Layout()
+    kept.read(keep)
+    copies = {}
+    for instance in kept.top_cell().each_inst():
+        source = kept.cell(instance.cell_index)
+        if not source.name.startswith("fill_") or source.name[len("fill_"):].split("_")[0] in refill:
+            continue
+        if source.cell_index() not in copies:
+            target = layout.create_cell(source.name)
+            target.copy_tree(source)
+            copies[source.cell_index()] = target.cell_index()
+        array = instance.cell_inst.dup()
+        array.cell_index = copies[source.cell_index()]
+        top.insert(array)
+    print(f"fill: {', '.join(refill)} filled again, the rest taken from {keep}")
+
 for name, layer, sizes, space, area in tiles:
     # The pads' own metal counts as drawn metal on the layers that fill beside or inside them, because
     # bond pads and I/O cells draw the upper metals up to their outlines. Where a macro's or pad's
@@ -106,6 +128,7 @@ for name, layer, sizes, space, area in tiles:
 # inside a cell, so the outlines grown by the largest device spacing (1.1 um)
 # keep it clear. Each tile is an Activ square under a GatPoly plate that
 # overhangs it by 0.18 um at two ends (GFil.j).
-fill("Activ", 4.6, [(1, 3.4, 3.4), (5, 3.76, 3.0)], open_area - outlines.sized(um(1.1)))
+if not refill:
+    fill("Activ", 4.6, [(1, 3.4, 3.4), (5, 3.76, 3.0)], open_area - outlines.sized(um(1.1)))
 
 layout.write(out)

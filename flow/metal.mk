@@ -1,0 +1,109 @@
+# Metal revision of the late change's chip: spare cells rewired in the metal and via layers below
+# Metal5, on the late change's routed layout. The late change's DEF and GDS are read as they stand and
+# never rebuilt here, so they are hashed but are no prerequisites.
+
+METAL_CHIP := $(BUILD_DIR)/metal/chip
+METAL_BASE := $(BUILD_DIR)/eco/chip
+METAL_CHANGE := $(FLOW_DIR)/chip/metal_change.csv
+METAL_TOP_LAYER := Metal4
+METAL_HELD_LAYERS := Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
+METAL_CHANGED_LAYERS := Metal1,Metal2,Metal3,Metal4
+METAL_THREADS ?= 4
+
+# the late change's chip of release 1.1, as run record 15 gives its DEF
+METAL_BASE_SHA256 := e48877502b99dd295515d9c10f7d64f0274af197908c0b59397fc6e08abd0e79
+METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+METAL_SCRIPTS := scripts/metal_route.py scripts/spare_list.py $(FLOW_DIR)/chip/metal.tcl $(FLOW_DIR)/chip/metal_final.tcl \
+  $(FLOW_DIR)/chip/setup.tcl $(METAL_CHANGE)
+
+.PHONY: metal-layout metal-gds metal-start
+metal-layout: $(METAL_CHIP)/final.odb
+metal-gds: $(METAL_CHIP)/final/ecd_chip.gds
+
+# The revision is made on the released layout and nothing else: a late change that rebuilds to another
+# DEF stops the stage.
+metal-start:
+	@test -f $(METAL_BASE)/final/ecd_chip.def || { echo "metal revision: the late change's layout must be built first"; exit 1; }
+	@echo "$(METAL_BASE_SHA256)  $(METAL_BASE)/final/ecd_chip.def" | sha256sum --check --status \
+	  || { echo "metal revision: the late change's DEF does not hash as release 1.1's; stopped"; exit 1; }
+	@echo "metal revision: the late change's DEF hashes as release 1.1's"
+
+$(METAL_CHIP)/metal.key: FORCE | metal-start
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_SCRIPTS) $(METAL_LEFS) $(METAL_BASE)/final/ecd_chip.def $(LEF_FILES_metal) > $@.files
+	@{ sed 's/ .*//' $@.files; echo "$(METAL_TOP_LAYER) $(METAL_HELD_LAYERS) $(METAL_THREADS) $(PLATFORM_DIR)"; } \
+	  | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "metal revision: inputs changed"; fi
+
+LEF_FILES_metal := $(LEFS_chip)
+
+# rewiring, the router's session on the changed nets alone, the splice and the check that nothing else moved
+$(METAL_CHIP)/final/ecd_chip.def: $(METAL_CHIP)/metal.key
+	@mkdir -p $(@D)
+	@start=$$(date +%s); \
+	$(PYTHON) scripts/spare_list.py $(METAL_BASE)/final/ecd_chip.def --lef $(SPARE_LEF) --out $(METAL_CHIP)/spares_start.csv \
+	  > $(METAL_CHIP)/plan.log 2>&1 || { cat $(METAL_CHIP)/plan.log; exit 1; }; \
+	$(PYTHON) scripts/metal_route.py plan --start $(METAL_BASE)/final/ecd_chip.def --change $(METAL_CHANGE) \
+	  --spares $(METAL_CHIP)/spares_start.csv --lef $(METAL_LEFS) --cells-out $(METAL_CHIP)/plan_cells.csv \
+	  --nets-out $(METAL_CHIP)/plan_nets.csv >> $(METAL_CHIP)/plan.log 2>&1 || { cat $(METAL_CHIP)/plan.log; exit 1; }; \
+	tail -n 1 $(METAL_CHIP)/plan.log; \
+	$(PYTHON) scripts/metal_route.py revise --start $(METAL_BASE)/final/ecd_chip.def --change $(METAL_CHANGE) \
+	  --lef $(METAL_LEFS) --held-layers $(METAL_HELD_LAYERS) --patched $(METAL_CHIP)/patched.def \
+	  --scratch $(METAL_CHIP)/scratch.def --anchor-lef $(METAL_CHIP)/anchors.lef --routed-list $(METAL_CHIP)/routed_nets.txt --report $(METAL_CHIP)/nets.csv \
+	  > $(METAL_CHIP)/revise.log 2>&1 || { cat $(METAL_CHIP)/revise.log; exit 1; }; \
+	cat $(METAL_CHIP)/revise.log; \
+	LEVEL=chip FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) RESULTS=$(METAL_CHIP) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST= SDC_FILE= SCRATCH_DEF=$(METAL_CHIP)/scratch.def ANCHOR_LEF=$(METAL_CHIP)/anchors.lef ROUTED_DEF=$(METAL_CHIP)/routed.def \
+	METAL_TOP_LAYER=$(METAL_TOP_LAYER) \
+	$(PNR) -exit -no_splash -threads $(METAL_THREADS) $(FLOW_DIR)/chip/metal.tcl > $(METAL_CHIP)/route.log 2>&1 \
+	  || { tail -n 5 $(METAL_CHIP)/route.log; echo "metal revision: routing failed"; exit 1; }; \
+	grep -q '^violation type' $(METAL_CHIP)/metal.drc.rpt \
+	  && { grep -A3 '^violation type' $(METAL_CHIP)/metal.drc.rpt | head -n 20; echo "metal revision: the router left violations"; exit 1; }; \
+	$(PYTHON) scripts/metal_route.py splice --patched $(METAL_CHIP)/patched.def --routed $(METAL_CHIP)/routed.def \
+	  --routed-list $(METAL_CHIP)/routed_nets.txt --lef $(METAL_LEFS) --out $@.new || exit 1; \
+	$(PYTHON) scripts/metal_route.py compare --start $(METAL_BASE)/final/ecd_chip.def --final $@.new \
+	  --report $(METAL_CHIP)/nets.csv --lef $(METAL_LEFS) --held-layers $(METAL_HELD_LAYERS) \
+	  --out $(METAL_CHIP)/metal_compare.rpt || { rm -f $@.new; exit 1; }; \
+	$(PYTHON) scripts/metal_route.py plan --start $(METAL_BASE)/final/ecd_chip.def --change $(METAL_CHANGE) \
+	  --spares $(METAL_CHIP)/spares_start.csv --lef $(METAL_LEFS) --final $@.new \
+	  --cells-out $(METAL_CHIP)/plan_cells.csv --nets-out $(METAL_CHIP)/plan_nets.csv > $(METAL_CHIP)/plan_routed.log 2>&1 \
+	  || { cat $(METAL_CHIP)/plan_routed.log; rm -f $@.new; exit 1; }; \
+	mv $@.new $@; \
+	echo "metal revision $$(( $$(date +%s) - start )) s" | tee -a $(METAL_CHIP)/times.txt
+
+# the revised layout read back: antennas, netlist and database for the GDS and the picture
+$(METAL_CHIP)/final.odb: $(METAL_CHIP)/final/ecd_chip.def
+	@LEVEL=chip FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) RESULTS=$(METAL_CHIP) PLATFORM_DIR=$(PLATFORM_DIR) \
+	NETLIST= SDC_FILE= FINAL_DEF=$< \
+	$(PNR) -exit -no_splash -threads $(METAL_THREADS) $(FLOW_DIR)/chip/metal_final.tcl > $(METAL_CHIP)/final.log 2>&1 \
+	  || { tail -n 5 $(METAL_CHIP)/final.log; rm -f $@; exit 1; }
+	@grep -E 'ANT-000[12]' $(METAL_CHIP)/final.log
+
+# GDS: streamed as the late change's, fill redone on the changed layers only, then the seal ring
+LEFS_metal/chip := $(LEFS_chip)
+GDS_metal/chip := $(GDS_chip)
+GDS_PREREQUISITES_metal/chip := $(filter $(PLATFORM_DIR)/%,$(GDS_chip))
+$(eval $(call flow_stream,metal/chip,ecd_chip))
+
+$(METAL_CHIP)/final/ecd_chip.fill.gds: $(METAL_CHIP)/final/ecd_chip.stream.gds $(FLOW_DIR)/lib/fill.py
+	@test -f $(METAL_BASE)/final/ecd_chip.fill.gds || { echo "metal revision: the late change's fill is missing"; exit 1; }
+	@$(KLAYOUT) -zz -r $(FLOW_DIR)/lib/fill.py -rd input=$< -rd out=$@ -rd seal_ring=70 \
+	  -rd layers=$(METAL_CHANGED_LAYERS) -rd keep=$(METAL_BASE)/final/ecd_chip.fill.gds \
+	  > $(METAL_CHIP)/fill.log 2>&1 || { tail -n 3 $(METAL_CHIP)/fill.log; rm -f $@; exit 1; }
+
+$(METAL_CHIP)/final/ecd_chip.gds: $(METAL_CHIP)/final/ecd_chip.fill.gds
+	@size=$$(awk '/^DIEAREA/ { print $$7 / 1000.0 }' $(METAL_CHIP)/final/ecd_chip.def); \
+	PDK=ihp-sg13g2 KLAYOUT_PATH=$(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout \
+	$(KLAYOUT) -n sg13g2 -zz -r $(KIT_SCRIPTS)/sealring.py -rd input=$< -rd output=$@ \
+	  -rd width=$$size -rd height=$$size > $(METAL_CHIP)/sealring.log 2>&1 \
+	  || { tail -n 3 $(METAL_CHIP)/sealring.log; rm -f $@; exit 1; }
+
+# the project's own checks on the revision: its extraction from the revision's sign-off run, the frozen
+# partition, the revised RTL and netlist for the four-state run; the scan chains are the late change's
+.PHONY: metal-own-checks
+metal-own-checks: $(METAL_CHIP)/final.odb
+	@$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/metal/checks \
+	  CHECK_DEF_chip=$(METAL_CHIP)/final/ecd_chip.def SIGNOFF_OUT_chip=$(BUILD_DIR)/signoff/metal \
+	  CHECK_SCAN_REPORTS="$(BUILD_DIR)/frontend/scan_chains.rpt $(ECO_CHIP)/scan_chains.rpt" \
+	  RTL_FILES="$(METAL_SOURCES)" \
+	  FOUR_STATE_NETLISTS="$(BUILD_DIR)/frontend/synth/netlist.v $(METAL_NETLIST)"
