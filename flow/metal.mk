@@ -49,7 +49,7 @@ $(METAL_CHIP)/final/ecd_chip.def: $(METAL_CHIP)/metal.key
 	tail -n 1 $(METAL_CHIP)/plan.log; \
 	$(PYTHON) scripts/metal_route.py revise --start $(METAL_BASE)/final/ecd_chip.def --change $(METAL_CHANGE) \
 	  --lef $(METAL_LEFS) --held-layers $(METAL_HELD_LAYERS) --patched $(METAL_CHIP)/patched.def \
-	  --scratch $(METAL_CHIP)/scratch.def --anchor-lef $(METAL_CHIP)/anchors.lef --routed-list $(METAL_CHIP)/routed_nets.txt --report $(METAL_CHIP)/nets.csv \
+	  --scratch $(METAL_CHIP)/scratch.def --anchor-lef $(METAL_CHIP)/anchors.lef --boxes $(METAL_CHIP)/boxes.txt --routed-list $(METAL_CHIP)/routed_nets.txt --report $(METAL_CHIP)/nets.csv \
 	  > $(METAL_CHIP)/revise.log 2>&1 || { cat $(METAL_CHIP)/revise.log; exit 1; }; \
 	cat $(METAL_CHIP)/revise.log; \
 	LEVEL=chip FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) RESULTS=$(METAL_CHIP) PLATFORM_DIR=$(PLATFORM_DIR) \
@@ -60,7 +60,7 @@ $(METAL_CHIP)/final/ecd_chip.def: $(METAL_CHIP)/metal.key
 	grep -q '^violation type' $(METAL_CHIP)/metal.drc.rpt \
 	  && { grep -A3 '^violation type' $(METAL_CHIP)/metal.drc.rpt | head -n 20; echo "metal revision: the router left violations"; exit 1; }; \
 	$(PYTHON) scripts/metal_route.py splice --patched $(METAL_CHIP)/patched.def --routed $(METAL_CHIP)/routed.def \
-	  --routed-list $(METAL_CHIP)/routed_nets.txt --lef $(METAL_LEFS) --out $@.new || exit 1; \
+	  --routed-list $(METAL_CHIP)/routed_nets.txt --boxes $(METAL_CHIP)/boxes.txt --lef $(METAL_LEFS) --out $@.new || exit 1; \
 	$(PYTHON) scripts/metal_route.py compare --start $(METAL_BASE)/final/ecd_chip.def --final $@.new \
 	  --report $(METAL_CHIP)/nets.csv --lef $(METAL_LEFS) --held-layers $(METAL_HELD_LAYERS) \
 	  --out $(METAL_CHIP)/metal_compare.rpt || { rm -f $@.new; exit 1; }; \
@@ -107,3 +107,40 @@ metal-own-checks: $(METAL_CHIP)/final.odb
 	  CHECK_SCAN_REPORTS="$(BUILD_DIR)/frontend/scan_chains.rpt $(ECO_CHIP)/scan_chains.rpt" \
 	  RTL_FILES="$(METAL_SOURCES)" \
 	  FOUR_STATE_NETLISTS="$(BUILD_DIR)/frontend/synth/netlist.v $(METAL_NETLIST)"
+
+# the stage's own checks on a hand-written DEF: a listed net may change, an unlisted one or a held layer
+# may not, a drive-1 net over its reach fails the plan, and a start that does not hash as released stops
+METAL_CASE := tests/cases/eco_nets/frozen.def
+METAL_TEST := $(BUILD_DIR)/metal/test
+.PHONY: test-metal-route
+test-metal-route:
+	@rm -rf $(METAL_TEST) && mkdir -p $(METAL_TEST)
+	@printf 'net,action,pins_before,pins_after,statements_before,statements_after\npinned,extended,3,3,5,5\nripped,extended,2,2,3,3\n' \
+	  > $(METAL_TEST)/nets.csv
+	@sed 's/( 10600 30200 ) ( 20200 \* )/( 10600 30200 ) ( 20600 * )/' $(METAL_CASE) > $(METAL_TEST)/listed.def
+	@sed 's/( 60400 60500 ) ( 80200 \* 40 )/( 60400 60500 ) ( 80600 * 40 )/' $(METAL_CASE) > $(METAL_TEST)/unlisted.def
+	@sed 's/NEW Metal4 ( 80400 30500 ) ( \* 60400 )/NEW Metal4 ( 80400 30500 ) ( * 60600 )/' $(METAL_CASE) > $(METAL_TEST)/held.def
+	@$(PYTHON) scripts/metal_route.py compare --start $(METAL_CASE) --final $(METAL_TEST)/listed.def --report $(METAL_TEST)/nets.csv \
+	  --lef $(METAL_LEFS) --held-layers Metal4 --out $(METAL_TEST)/listed.rpt > $(METAL_TEST)/listed.log 2>&1 \
+	  || { cat $(METAL_TEST)/listed.log; echo "test-metal-route: a listed change failed"; exit 1; }
+	@for case in unlisted held; do \
+	  ! $(PYTHON) scripts/metal_route.py compare --start $(METAL_CASE) --final $(METAL_TEST)/$$case.def \
+	    --report $(METAL_TEST)/nets.csv --lef $(METAL_LEFS) --held-layers Metal4 --out $(METAL_TEST)/$$case.rpt \
+	    > $(METAL_TEST)/$$case.log 2>&1 || { cat $(METAL_TEST)/$$case.log; echo "test-metal-route: the $$case case passed"; exit 1; }; \
+	  grep -h '^FAIL' $(METAL_TEST)/$$case.rpt; \
+	done
+	@printf 'island,instance,cell,x_um,y_um,orientation,role,state\nspare_c0_r0,spare,sg13g2_buf_1,60.000,30.000,N,buf,free\n' \
+	  > $(METAL_TEST)/spares.csv
+	@printf 'instance,function,pin,net\nspare,repeater,A,value\\[0\\]\n' > $(METAL_TEST)/change.csv
+	@$(PYTHON) scripts/metal_route.py plan --start $(METAL_CASE) --change $(METAL_TEST)/change.csv --spares $(METAL_TEST)/spares.csv \
+	  --lef $(METAL_LEFS) --cells-out $(METAL_TEST)/cells.csv --nets-out $(METAL_TEST)/plan.csv > $(METAL_TEST)/plan.log 2>&1 \
+	  || { cat $(METAL_TEST)/plan.log; echo "test-metal-route: the plan within reach failed"; exit 1; }
+	@! $(PYTHON) scripts/metal_route.py plan --start $(METAL_CASE) --change $(METAL_TEST)/change.csv --spares $(METAL_TEST)/spares.csv \
+	  --lef $(METAL_LEFS) --reach 40 --cells-out $(METAL_TEST)/cells.csv --nets-out $(METAL_TEST)/plan.csv > $(METAL_TEST)/reach.log 2>&1 \
+	  || { cat $(METAL_TEST)/reach.log; echo "test-metal-route: a drive-1 net over its reach passed"; exit 1; }
+	@grep -h '^FAIL value' $(METAL_TEST)/reach.log
+	@mkdir -p $(METAL_TEST)/base/final && cp $(METAL_CASE) $(METAL_TEST)/base/final/ecd_chip.def
+	@! $(MAKE) --no-print-directory metal-start METAL_BASE=$(METAL_TEST)/base > $(METAL_TEST)/start.log 2>&1 \
+	  || { cat $(METAL_TEST)/start.log; echo "test-metal-route: another start passed"; exit 1; }
+	@grep -h 'stopped' $(METAL_TEST)/start.log
+	@echo "test-metal-route: passed"

@@ -230,11 +230,11 @@ class Wiring:
 
     # drop the wiring that only leads to pins the net no longer has
     # Shapes on held layers stay, and so does the wiring below them down to the first wire, so that no
-    # via is left without its landing.
+    # via is left without its landing. A kept via at the cut keeps its first wire too, for the same reason.
     def support(self, group, links, held, hinge):
         keep = {element for element in group if layers_of(self.shapes[element]) & held}
         stack = list(keep)
-        if hinge is not None and layers_of(self.shapes[hinge]) & held:
+        if hinge is not None and (layers_of(self.shapes[hinge]) & held or self.is_via(hinge)):
             stack.append(hinge)
         while stack:
             element = stack.pop()
@@ -411,10 +411,10 @@ def revise(args):
         lost = [pin for pin in old if pin not in new]
         used = set().union(*[layers_of(shapes) for shapes in wiring.shapes]) if wiring.shapes else set()
         if len(drivers(new, design)) == len(new):
+            # the driver keeps its net, so that the cell stays in the netlist, but the net has no wire
             deleted.append(name)
-            order.remove(name)
-            del nets[name]
-            report.append((name, "deleted", len(old), 0, len(wiring.statements), 0))
+            nets[name] = net_text(name, new, wiring.properties, [])
+            report.append((name, "unloaded", len(old), len(new), len(wiring.statements), 0))
             continue
         # only the branches to the removed pins go; the rest is kept for the router to extend
         left = wiring.prune([pin for pin in new if pin in old], lost, held_layers)[0] if lost else wiring.statements
@@ -451,7 +451,7 @@ def revise(args):
             out.write(",".join(str(value) for value in line) + "\n")
     scratch(design, nets, order, routed, anchors, new_pins, lef, args)
     print(f"metal revision: {len(routed)} nets to route ({len(created)} new), {len(pruned)} pruned, "
-          f"{len(deleted)} deleted")
+          f"{len(deleted)} left without loads")
 
 
 # The router's session holds every other net as blockages around the nets to route, and has no net but these.
@@ -475,6 +475,9 @@ def scratch(design, nets, order, routed, anchors, new_pins, lef, args):
         margin = args.margin * 1000
         boxes.append((min(p[0] for p in points) - margin, min(p[1] for p in points) - margin,
                       max(p[2] for p in points) + margin, max(p[3] for p in points) + margin))
+    with open(args.boxes, "w") as out:
+        for box in boxes:
+            out.write(" ".join(str(int(value)) for value in box) + "\n")
     blockages = []
     for name in order:
         if name in routed and name not in anchors:
@@ -525,6 +528,7 @@ def scratch(design, nets, order, routed, anchors, new_pins, lef, args):
 # the router's wiring of the changed nets goes into the revised DEF; every other net must stay as it was
 def splice(args):
     lef = load_lef(args.lef)
+    boxes = [tuple(int(value) for value in line.split()) for line in open(args.boxes) if line.strip()]
     patched = Design(args.patched)
     routed = Design(args.routed)
     names = [line.strip() for line in open(args.routed_list) if line.strip()]
@@ -546,6 +550,13 @@ def splice(args):
         else:
             nets[name] = routed.nets[name]
         wiring = Wiring(nets[name], patched, lef)
+        # every new shape must lie where the session held the other nets' wiring
+        for statement in statements(net_parts(routed.nets[name])[2]):
+            for layer, rect in elements(statement, lef[0], lef[1]):
+                if not any(box[0] <= rect[0] and box[1] <= rect[1] and rect[2] <= box[2] and rect[3] <= box[3]
+                           for box in boxes):
+                    raise Failure(f"{name}: wiring at ({rect[0] / 1000:.2f}, {rect[1] / 1000:.2f}) um on {layer} "
+                                  "lies outside the area whose wiring the router saw")
         links, attached = wiring.graph(wiring.pins)
         reached = wiring.reach(links, attached, set(range(len(wiring.statements))))
         if len(reached) != len(wiring.pins):
@@ -654,7 +665,7 @@ def plan(args):
         if loads > args.fanout:
             verdict = f"FAIL {loads} loads over {args.fanout}"
         if verdict != "ok":
-            failures.append(f"{name}: {verdict}")
+            failures.append(f"{name}: {verdict[len('FAIL '):]}")
         table.append((name, sources[0][0], master, len(old) - len(drivers(old, design)) if old else 0, loads,
                        f"{length:.0f}", "" if routed is None else f"{routed:.0f}", verdict))
     for name in design.order:
@@ -697,7 +708,8 @@ def main():
     step.add_argument("--change", required=True)
     step.add_argument("--lef", nargs="+", required=True)
     step.add_argument("--held-layers", default="Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2")
-    step.add_argument("--margin", type=float, default=60.0)
+    step.add_argument("--margin", type=float, default=200.0)
+    step.add_argument("--boxes", required=True)
     step.add_argument("--patched", required=True)
     step.add_argument("--scratch", required=True)
     step.add_argument("--anchor-lef", required=True)
@@ -707,6 +719,7 @@ def main():
     step.add_argument("--patched", required=True)
     step.add_argument("--routed", required=True)
     step.add_argument("--routed-list", required=True)
+    step.add_argument("--boxes", required=True)
     step.add_argument("--lef", nargs="+", required=True)
     step.add_argument("--out", required=True)
     step = sub.add_parser("compare")
