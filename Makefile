@@ -11,6 +11,7 @@ include scripts/checks.mk
 include tools/own_checks.mk
 include eco/eco.mk
 include metal/metal.mk
+include metal/compare.mk
 include flow/handoff.mk
 include flow/handoff_sdc.mk
 include flow/base_compare.mk

@@ -165,3 +165,17 @@ max = 0
 [[goal]]
 figure = "nets_rerouted"
 max = 49
+
+# Review M1: a read leg of the new bits decoded from the address alone answers frontend frames at 0x42
+# and 0x43. The bench's alarm case must fail on it.
+[[fault]]
+patch = "tests/faults/metal_read_without_select.patch"
+build = "make metal-sources"
+fails = "bench"
+
+# Review M2: an event taken from the notch's exceeded register alone sets the bit in every cycle in
+# which it is 1, and not once per bin. The bench's alarm case must fail on it.
+[[fault]]
+patch = "tests/faults/metal_event_from_exceeded.patch"
+build = "make metal-sources"
+fails = "bench"
