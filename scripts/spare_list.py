@@ -16,6 +16,7 @@ SPARE = re.compile(r"(spare_c\d+_r\d+)_(.+)")
 ISLAND = re.compile(r"spare_c(\d+)_r(\d+)")
 TIE_NET = re.compile(r"(spare_c\d+_r\d+_tie_\d+)_net")
 COLUMNS = ["island", "instance", "cell", "x_um", "y_um", "orientation", "role", "state"]
+CHANGE_COLUMNS = ["instance", "function", "pin", "net"]
 SHOWN = 20
 
 
@@ -295,8 +296,8 @@ def spare_cells(design, library):
     return cells, problems
 
 
-def cell_state(name, cell, design, library, diodes, pin_nets):
-    """'free', or why the cell is not."""
+def cell_state(name, cell, design, library, diodes, pin_nets, taken=(), open_tie=False):
+    """'free', or why the cell is not; pins in taken are left out, and open_tie lets a tie drive no net."""
     island = cell["island"]
     pins = library[cell["master"]]
     nets = design["nets"]
@@ -308,15 +309,19 @@ def cell_state(name, cell, design, library, diodes, pin_nets):
     if cell["kind"] == "flip-flop":
         if "D" not in pins:
             return f"master {cell['master']} has no pin D"
+        if "D" in taken:
+            return "free"
         net = pin_nets.get((name, "D"))
         return "free" if own_tie_net(net) else f"D on {net or 'no net'}, not on a tie net of {island}"
 
     reasons = []
     for pin, (direction, use) in sorted(pins.items()):
-        if use in ("POWER", "GROUND"):
+        if use in ("POWER", "GROUND") or pin in taken:
             continue
         net = pin_nets.get((name, pin))
         if cell["kind"] == "tie" and direction == "OUTPUT":
+            if net is None and open_tie:
+                continue
             if net != f"{name}_net":
                 reasons.append(f"output {pin} on {net or 'no net'}, not on {name}_net")
         elif direction == "INPUT":
@@ -388,30 +393,64 @@ def read_list(path):
             rows = list(csv.reader(handle))
     except OSError as error:
         raise DefError(f"{path}: {error.strerror}")
-    if not rows or rows[0] != COLUMNS:
-        raise DefError(f"{path}: not a spare list (header {','.join(COLUMNS)})")
+    if not rows or rows[0] not in (COLUMNS, COLUMNS + ["function"]):
+        raise DefError(f"{path}: not a spare list (header {','.join(COLUMNS)}[,function])")
     listed = {}
     for number, row in enumerate(rows[1:], 2):
-        if len(row) != len(COLUMNS) or row[1] in listed:
+        if len(row) != len(rows[0]) or row[1] in listed:
             raise DefError(f"{path}:{number}: cannot parse '{','.join(row)}'")
         listed[row[1]] = row
-    return listed
+    return rows[0], listed
 
 
-def compare_lists(path, rows):
-    other = read_list(path)
+def compare_lists(path, rows, columns):
+    """Instances compared and their differences; a cell used here may have been free there."""
+    header, other = read_list(path)
+    shared = [column for column in columns if column in header]
     ours = {row[1]: row for row in rows}
     differences = []
+    taken = 0
     for instance in sorted(set(other) | set(ours)):
         if instance not in ours:
             differences.append(f"{instance}: in {path}, not in this layout")
-        elif instance not in other:
+            continue
+        if instance not in other:
             differences.append(f"{instance}: in this layout, not in {path}")
-        elif ours[instance] != other[instance]:
-            fields = [f"{column} {theirs} -> {mine}" for column, theirs, mine in zip(COLUMNS, other[instance], ours[instance])
-                      if theirs != mine]
+            continue
+        mine = dict(zip(columns, ours[instance]))
+        theirs = dict(zip(header, other[instance]))
+        if mine["state"] == "used" and theirs["state"] == "free":
+            taken += 1
+            shared_here = [column for column in shared if column not in ("state", "function")]
+        else:
+            shared_here = shared
+        fields = [f"{column} {theirs[column]} -> {mine[column]}" for column in shared_here if theirs[column] != mine[column]]
+        if fields:
             differences.append(f"{instance}: {', '.join(fields)}")
-    return len(set(other) | set(ours)), differences
+    return len(set(other) | set(ours)), taken, differences
+
+
+def read_changes(path):
+    """The change table: each instance's function, and the net of each pin it lists."""
+    try:
+        with open(path, newline="") as handle:
+            rows = list(csv.reader(handle))
+    except OSError as error:
+        raise DefError(f"{path}: {error.strerror}")
+    if not rows or rows[0] != CHANGE_COLUMNS:
+        raise DefError(f"{path}: not a change table (header {','.join(CHANGE_COLUMNS)})")
+    functions = {}
+    nets = {}
+    for number, row in enumerate(rows[1:], 2):
+        if len(row) != len(CHANGE_COLUMNS) or not all(row):
+            raise DefError(f"{path}:{number}: cannot parse '{','.join(row)}'")
+        instance, function, pin, net = row
+        if functions.setdefault(instance, function) != function:
+            raise DefError(f"{path}:{number}: {instance} has a second function, {function} after {functions[instance]}")
+        if (instance, pin) in nets:
+            raise DefError(f"{path}:{number}: {instance}/{pin} is listed twice")
+        nets[(instance, pin)] = net
+    return functions, nets
 
 
 def main():
@@ -420,6 +459,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="LEF with the spare cells' masters, for their pin directions")
     parser.add_argument("--out", required=True, help="CSV to write, only once every check has passed")
     parser.add_argument("--same-as", metavar="CSV", help="spare list of another layout that this one must equal")
+    parser.add_argument("--used", metavar="CSV", help="change table (instance,function,pin,net) of the spares that are taken")
     parser.add_argument("--tie-fanout", type=int, default=8, help="most loads on one tie net")
     arguments = parser.parse_args()
 
@@ -428,6 +468,7 @@ def main():
     try:
         library, diodes = read_lef(arguments.lef)
         design = read_def(arguments.def_file)
+        functions, changes = read_changes(arguments.used) if arguments.used else ({}, {})
     except DefError as error:
         print(f"FAIL {error}")
         return 1
@@ -443,14 +484,29 @@ def main():
             if connection in pin_nets and connection[0] in cells:
                 problems.append(f"{connection[0]}/{connection[1]}: on two nets, {pin_nets[connection]} and {net}")
             pin_nets[connection] = net
+    # every pin of the change table is on its net, and each spare that it names is taken
+    for (instance, pin), net in changes.items():
+        if instance not in design["components"]:
+            problems.append(f"{instance}: in {arguments.used}, not in the layout")
+        elif instance.startswith("spare_") and instance not in cells:
+            problems.append(f"{instance}: in {arguments.used}, not a spare cell of the layout")
+        elif pin_nets.get((instance, pin)) != net:
+            problems.append(f"{instance}/{pin}: on {pin_nets.get((instance, pin)) or 'no net'} in the layout, "
+                            f"{net} in {arguments.used}")
+
+    columns = COLUMNS + (["function"] if arguments.used else [])
     rows = []
     for name, cell in cells.items():
-        state = cell_state(name, cell, design, library, diodes, pin_nets)
-        if state != "free":
+        taken = {pin for instance, pin in changes if instance == name}
+        state = cell_state(name, cell, design, library, diodes, pin_nets, taken, open_tie=bool(arguments.used))
+        if state != "free" and taken:
+            problems.append(f"{name} ({cell['kind']}): used, but {state}")
+        elif state != "free":
             problems.append(f"{name} ({cell['kind']}): not free, {state}")
         x, y, orient, _ = cell["place"]
-        rows.append([cell["island"], name, cell["master"], micrometres(x, design["dbu"]), micrometres(y, design["dbu"]),
-                     orient, cell["role"], state])
+        row = [cell["island"], name, cell["master"], micrometres(x, design["dbu"]), micrometres(y, design["dbu"]),
+               orient, cell["role"], "used" if taken else state]
+        rows.append(row + ([functions.get(name, "")] if arguments.used else []))
     problems += tie_net_problems(design, cells, library, diodes, arguments.tie_fanout)
     if cells:
         mixed, reference, islands = mix_problems(cells)
@@ -460,7 +516,7 @@ def main():
     compared = None
     if arguments.same_as and not problems:
         try:
-            compared, differences = compare_lists(arguments.same_as, rows)
+            compared, taken, differences = compare_lists(arguments.same_as, rows, columns)
         except DefError as error:
             differences = [str(error)]
         problems += [f"differs from {arguments.same_as}: {difference}" for difference in differences]
@@ -476,14 +532,17 @@ def main():
 
     with open(arguments.out, "w", newline="") as handle:
         writer = csv.writer(handle, lineterminator="\n")
-        writer.writerow(COLUMNS)
+        writer.writerow(columns)
         writer.writerows(rows)
     masters = Counter(reference.values())
     mix = ", ".join(f"{count} {master}" for master, count in sorted(masters.items()))
+    used = sum(row[7] == "used" for row in rows)
+    states = f"{used} used as {arguments.used} gives, {len(rows) - used} free" if arguments.used else "all free"
     print(f"spare list {arguments.def_file}: {islands} islands of {sum(masters.values())} cells ({mix}), "
-          f"{len(rows)} cells, all free")
+          f"{len(rows)} cells, {states}")
     if compared is not None:
-        print(f"same as {arguments.same_as}: {compared} spare cells compared, none differs")
+        besides = f" but the {taken} used here, free there" if taken else ""
+        print(f"same as {arguments.same_as}: {compared} spare cells compared, none differs{besides}")
     return 0
 
 
