@@ -165,3 +165,65 @@ requirements and the plan, for faults of every kind. Its findings follow in the 
      - medium
      - The ECO stage takes no spare, and the base's spare list holds for the ECO's chip.
      - hand-off: the ECO chip's ``spares.csv`` must equal the frozen chip's (``make handoff``); run record 14
+
+Release 1.2
+-----------
+
+The findings on the plan of release 1.2 (the threshold alarm, made in metal alone on the late change's
+chip) follow in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - The register address is six bits and shared with the frontend's registers, so 0x42 decodes as 0x02.
+       With ``THRESHOLD_HIT`` set, a read of ``FTW[2]`` returned bit 7 forced to 1, and a frontend write to
+       0x42 with data bit 7 set cleared the alarm.
+     - high
+     - Every new read leg is gated by the chip-read select, and the clear and enable-load terms by the
+       chip-write select, never by an address decode alone.
+     - chip bench ``alarm`` run (reads and writes at 0x42 and 0x43 with both bits at 1); sign-off fault
+       ``metal_read_without_select``, which fails the bench
+   * - M2
+     - The event was the cycle in which ``exceeded`` is set. That exists only as the D input of
+       ``exceeded``, the path with 4 ps of setup, and the raw set term fired once per pair over the
+       threshold. Taken from ``exceeded``'s output instead, the bit was set in every cycle until the next
+       bin, so a clear after the probe stopped never held and ``irq`` stayed high.
+     - high
+     - The event is ``bin_done`` with ``exceeded`` set, both register outputs, one cycle per bin. The
+       Interface document shows that ``exceeded`` holds the whole bin's answer then, in both
+       ``NOTCH_ENABLE`` settings.
+     - chip bench ``alarm`` run (a bin whose only residual over the threshold is its last, in both
+       settings, and a clear while the bin is in flight); sign-off fault ``metal_event_from_exceeded``,
+       which fails the bench
+   * - M3
+     - The late change's make rule applies every patch in its own folder. Release 1.2's patches placed there
+       made the late change's stage build the alarm from new cells, so its layout was no longer release
+       1.1's and the revision's start no longer hashed as released.
+     - medium
+     - The revision's patches live in ``metal/`` with their own rule, which patches a copy of the late
+       change's patched sources. The stage stops unless the late change's DEF hashes as release 1.1's.
+     - ``make metal-layout`` (hash of the start); run record 16
+   * - M4
+     - Each island has one NAND2, NOR2, AOI21 and MUX2, so the function spans at least three islands 247 um
+       apart. A drive-1 gate driving a register across a neighbouring tile needs about 370 um of wire,
+       beyond the 300 um reach at the 0.75 ns transition limit, and no repeater can be added.
+     - medium
+     - The nets are planned before routing from the spare list and the pin places. A drive-1 net stays
+       within 250 um of wire, and the event net and the longer hops go through an island's 4x buffer.
+     - the stage's plan (every drive-1 net within 250 um, fanout within 8), its table in run record 16;
+       sign-off's electrical check
+   * - M5
+     - The late change's stage rerouted 174 nets whose pins did not change. In a metal-only revision any
+       such net on Metal5 or Via4 fails the held layers, and a moved clock net changes insertion and skew.
+     - medium
+     - The router works only on the changed nets, with every other net held as blockages. Any other moved
+       net fails the stage, and the configuration's goals hold the rerouted nets to the changed count.
+     - the stage's comparison of every net with the start; sign-off's frozen check (layers from Via4 up,
+       clock tree) and ``nets_rerouted`` goal; the hand-off's mask comparison

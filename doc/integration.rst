@@ -2,10 +2,11 @@ Integration notes
 =================
 
 Nouadhibou-ECD is delivered as a complete die with its pad ring, seal ring and fill, for the 72-lead QFN of
-the part it replaces. Two layouts exist: the frozen design, as signed off, and the late change, built as an
-ECO on the frozen chip. Both have the same die, pads, pins and timing constraints, and at the pins they
-differ only in the register field described under Late change. Pins and registers are specified in the
-Interface document, the structure and clocking in the Specification.
+the part it replaces. Three layouts exist: the frozen design, as signed off, the late change, built as an
+ECO on the frozen chip, and the metal revision of the late change, which adds a threshold alarm in the
+metal and via layers alone. All three have the same die, pads, pins and timing constraints, and at the pins
+they differ only in the register fields described under Late change and Metal revision. Pins and registers
+are specified in the Interface document, the structure and clocking in the Specification.
 
 Pad list
 --------
@@ -281,13 +282,38 @@ realignment). The host must therefore write it after the background has settled 
 and a write during the datapath reset is lost. The exact rule is specified in the Interface document (Late
 change: residual threshold).
 
+Metal revision
+--------------
+
+The metal revision is the late change's chip with ``STATUS[7]`` ``THRESHOLD_HIT`` and ``IRQ_ENABLE[7]``
+added. Every cell, pad, fill cell and base layer is that of the late change's chip, and so are the
+clock tree and every shape on Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The new logic is
+made of 20 spare cells in six islands, rewired in Metal1 to Metal4 and Via1 to Via3: two spare flip-flops
+hold the two bits, and gates of the register file's three islands form the clear, the enable load, the read
+legs and the interrupt term. Two islands in the notch form the event from ``bin_done`` and ``exceeded``
+and drive it to the register file through their 4x buffers. One more spare 4x buffer drives the notch's
+``exceeded`` register from its threshold compare, which raises that path's setup slack (Metal revision in
+the run records). The masks that differ from the late change's chip are listed in the hand-off's
+``metal/chip/masks.csv``, found by comparing the two GDS files layer by layer.
+
+Firmware tells the revision apart by writing ``IRQ_ENABLE`` with bit 7 set and reading it back: only the
+revision returns the bit. With ``THRESHOLD`` at 0 and ``IRQ_ENABLE[7]`` at 0 it behaves exactly as the late
+change's chip, so the same firmware runs on both. To use the alarm, the host sets ``THRESHOLD`` once the
+background has settled, writes ``STATUS`` with bit 7 set to clear any old event, and sets
+``IRQ_ENABLE[7]``. ``irq`` then rises after the first bin that exceeds the threshold, with ``NOTCH_ENABLE``
+at 0 or 1. The host reads ``STATUS``, finds bit 7 set, finds the bins concerned in the records received
+since its last clear, and clears the bit by writing 1 to it. Because ``THRESHOLD`` returns to 0 after every
+background clear request, no alarm is raised after a clear until the host writes ``THRESHOLD`` again. The
+exact rules are in the Interface document (Metal revision: threshold alarm).
+
 Hand-off files
 --------------
 
 ``make handoff`` writes the hand-off into ``build/handoff/`` after ``make signoff``. It takes the frozen
-levels from the flow's results and the chip of the late change from the ECO's results, as they stand: it
-never starts the flow or the ECO, and writes only the chip's LEF and Liberty views itself. It writes three
-folders:
+levels from the flow's results, the chip of the late change from the ECO's results and the metal revision
+from its stage's results, as they stand: it never starts the flow, the ECO or the revision's stage, and
+writes only the chips' LEF and Liberty views itself (for the metal revision, from an extraction of its final
+database with the router's rules, since its stage writes no parasitics). It writes four folders:
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +326,11 @@ folders:
      - the chip ``ecd_chip`` with the partition as a macro
    * - ``eco/chip``
      - the chip after the late change
+   * - ``metal/chip``
+     - the metal revision of ``eco/chip``, built from its spare cells in Metal1 to Metal4 and Via1 to Via3
 
-The late change leaves the frontend untouched: the ECO's chip places the same partition and reads the views
-of ``frozen/frontend``, so there is no frontend folder for it. Each folder holds these files (``ecd_LEVEL``
+The late change and the metal revision leave the frontend untouched: their chips place the same partition
+and read the views of ``frozen/frontend``, so there is no frontend folder for them. Each folder holds these files (``ecd_LEVEL``
 is the design):
 
 .. list-table::
@@ -339,19 +367,29 @@ is the design):
    * - ``reports/eco_changes.rpt``, ``eco_nets.rpt``, ``eco_nets_summary.txt``, ``eco_ripped.rpt`` (ECO)
      - every cell that the ECO added or removed, with its master; every net whose wiring differs from
        ``frozen/chip``, by cause; the nets whose wires the ECO stage destroyed
+   * - ``reports/metal_changes.rpt``, ``metal_compare.rpt``, ``mask_compare.txt`` (metal revision)
+     - the spares taken, each with its new function and the nets of its pins, and every net whose pins
+       changed; the stage's own comparison of every net with ``eco/chip``; the layer-by-layer comparison of
+       the GDS with that of ``eco/chip``
+   * - ``masks.csv`` (metal revision)
+     - every layer and datatype of the two GDS files, with whether it differs; only Metal1 to Metal4 and Via1
+       to Via3 may differ, and ``make handoff`` fails when another layer does
    * - ``pads.csv`` (chip folders)
      - pad list: number, side, order on the side, name, direction, cell, supply domain, instance and bond
        pad centre in um
    * - ``spares.csv``
      - spare cells (Spare cells): island, instance, cell, placement origin in um, orientation, role and state,
-       which is ``free`` for every cell. The list of ``eco/chip`` equals that of ``frozen/chip``
+       which is ``free`` for every cell of the first three folders. The list of ``eco/chip`` equals that of
+       ``frozen/chip``. In ``metal/chip`` each spare that the revision takes is ``used``, with its new
+       function, every other one is still ``free``, and the list equals that of ``eco/chip`` but for the used
+       cells
    * - ``README``, ``SHA256SUMS`` (top folder)
      - the folders, the sign-off run that gave each folder's parasitics and reports, the own checks' result,
        the SDC comparisons, the pad list comparisons, the spare list of each folder and the checksum of every
        file
 
 The router's extraction rules for the kit hold one corner, so the parasitics come from the sign-off's run
-of each level (frontend, chip and eco). That run extracts the final layout once with the kit's rules and
+of each level (frontend, chip, eco and metal). That run extracts the final layout once with the kit's rules and
 writes each corner with the capacitance scaled (0.88 at fast, 1.12 at slow). ``make handoff`` takes them only
 from a run that read the same DEF and passed its parasitics check, and records the run in the README.
 
