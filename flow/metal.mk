@@ -144,3 +144,17 @@ test-metal-route:
 	  || { cat $(METAL_TEST)/start.log; echo "test-metal-route: another start passed"; exit 1; }
 	@grep -h 'stopped' $(METAL_TEST)/start.log
 	@echo "test-metal-route: passed"
+
+# equivalence of the revision's routed netlist, spares and all, with the revised RTL, by the frozen levels' rule
+TOP_metal := $(TOP_chip)
+BOX_metal := $(BOX_chip)
+CLOCKS_metal := $(CLOCKS_chip)
+EQUIV_LIBS_metal = $(EQUIV_LIBS_chip)
+EQUIV_MODELS_metal := $(EQUIV_MODELS_chip)
+EQUIV_NETLIST_metal := $(METAL_CHIP)/final/ecd_chip.v
+EQUIV_STAGES_metal := $(BUILD_DIR)/metal/synth/stages
+
+.PHONY: metal-equiv
+metal-equiv: RTL_FILES = $(METAL_SOURCES)
+metal-equiv: $(METAL_CHIP)/final.odb $(EQUIV_JOB) $(PAD_MODELS)
+	$(call run_equiv,metal)
