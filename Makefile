@@ -96,7 +96,7 @@ signoff:
 	@echo "# stage seconds, make signoff $(SIGNOFF_OPTIONS)" > $(SIGNOFF_TIMES)
 	@start=$$(date +%s); $(MAKE) flow && echo "flow $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
 	@start=$$(date +%s); $(MAKE) eco-layout eco-gds && echo "eco $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
-	@start=$$(date +%s); $(MAKE) metal-synth metal-layout metal-gds && echo "metal $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
+	@start=$$(date +%s); $(MAKE) metal-synth metal-layout metal-gds metal-picture && echo "metal $$(( $$(date +%s) - start ))" >> $(SIGNOFF_TIMES)
 	@status=0; \
 	for config in $(SIGNOFF_CONFIGURATIONS); do \
 	  start=$$(date +%s); \

@@ -158,3 +158,13 @@ EQUIV_STAGES_metal := $(BUILD_DIR)/metal/synth/stages
 metal-equiv: RTL_FILES = $(METAL_SOURCES)
 metal-equiv: $(METAL_CHIP)/final.odb $(EQUIV_JOB) $(PAD_MODELS)
 	$(call run_equiv,metal)
+
+# the layout picture of the revision, by the flow's picture script, as the chip's final one
+.PHONY: metal-picture
+metal-picture: $(METAL_CHIP)/final.png
+
+$(METAL_CHIP)/final.png: $(METAL_CHIP)/final.odb $(FLOW_DIR)/lib/picture.tcl
+	@LEVEL=chip FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE= \
+	DEF_FILE=$(METAL_CHIP)/final/ecd_chip.def IMAGE=$@ IMAGE_RESOLUTION=$(picture_resolution_chip_final) IMAGE_WIRES=1 \
+	QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash $(FLOW_DIR)/lib/picture.tcl \
+	  > $(METAL_CHIP)/final.picture.log 2>&1 || { tail -n 3 $(METAL_CHIP)/final.picture.log; exit 1; }
