@@ -287,3 +287,21 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 487,910
+   * - 16
+     - metal
+     - metal revision's closure sign-off with ``--record``: every check passed, LVS and levels in a second run after the frontend's
+     - +0.135
+     - 0
+     - +0.095
+     - n/a: only the 49 changed nets routed
+     - 0
+     - 487,910
+   * - 16
+     - frontend
+     - sign-off on the same build, SIGNOFF PASS
+     - +0.522
+     - 0
+     - +0.106
+     - none over free tracks
+     - 0
+     - 561,018

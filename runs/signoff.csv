@@ -42,3 +42,18 @@ frontend,setup_slack_ns,0.521555
 frontend,synth_cells,18357
 frontend,timed_endpoints,18086
 frontend,wire_length_um,960750
+metal,bench_adc_sample_cycles,6
+metal,bench_spin_rpm,3100
+metal,cell_area_um2,487910
+metal,core_area_um2,4.94813e+06
+metal,die_area_um2,9.16273e+06
+metal,excepted_endpoints,294
+metal,exceptions,20
+metal,hold_slack_ns,0.094702
+metal,max_delays_ns,17
+metal,period_ns,8.5106
+metal,power_mw,69.3406
+metal,setup_slack_ns,0.134843
+metal,synth_cells,15533
+metal,timed_endpoints,12284
+metal,wire_length_um,2.70179e+06

@@ -10,11 +10,21 @@ clock is 117.5 MHz. The chip has two levels, the top level `chip` and the harden
 order of the QFN it replaces. After sign-off, a late change (a residual threshold that keeps defects
 out of the learned background) was built as an ECO on the signed-off chip. Release 1.1 is a base-layer
 revision: both levels carry islands of spare cells for later fixes in metal alone, and the partition's
-clock tree is built from the floorplan like the top's.
+clock tree is built from the floorplan like the top's. Release 1.2 adds a threshold alarm (`STATUS[7]`
+`THRESHOLD_HIT`, `IRQ_ENABLE[7]`) to the late change's chip as a metal-only revision, built from 20 of
+those spare cells, with only Metal1 to Metal4 and Via1 to Via3 changed.
 
-<img src="doc/images/chip_layout.png" width="400" alt="routed layout of the chip">
+<img src="doc/images/metal_layout.png" width="400" alt="routed layout of the metal revision of the chip">
 
-The picture is the routed chip of the flow (`make flow`, `build/chip/final.png`), release 1.1.
+The picture is the routed chip of the metal revision (`make metal-picture`, `build/metal/chip/final.png`),
+from the build of run record 16 at commit `e18da12`; at this scale it looks as the late change's chip does.
+
+**Release 1.2, not yet signed off.** The revision's closure run (run record 16, scripts of commit
+`e18da12`) passed every check of the `metal` configuration, LVS and the levels check in a second run once
+the frontend's own run existed, and wrote the record; its own checks passed 7 of 7. The release run (a
+fresh clone at one commit, `make signoff SIGNOFF_OPTIONS=--release` over the `frontend`, `chip`, `eco`
+and `metal` configurations, the own checks of all three chips and `make handoff`) has not been run, so
+release 1.2 is open.
 
 **Release 1.1, signed off**, at commit `136454c`. One `make signoff` with `--release` from an empty
 build at that commit gave SIGNOFF PASS for the `frontend`, the `chip` and the late change's `eco`
@@ -30,39 +40,41 @@ and one default clock tree in the partition.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.1 at commit `136454c` (run record 15), whose
-layouts are those of the closure run, byte for byte (run record 14, which reads the figures against
-release 1.0); release 1.0's figure follows in parentheses where it differs.
+The frozen design's and the ECO's figures come from the release run of release 1.1 at commit `136454c`
+(run record 15), whose layouts are those of the closure run, byte for byte (run record 14, which reads the
+figures against release 1.0); release 1.0's figure follows in parentheses where it differs. The metal
+revision's figures come from its closure run (run record 16), whose build rebuilt the frontend's, the
+chip's and the ECO's DEFs byte for byte as in run record 15.
 
-| Target | Limit | Frozen design | ECO | Source |
-|---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (28 checks); chip PASS (31 checks) | eco PASS (32 checks) | `signoff --release` |
-| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.522 ns (+0.735); chip +0.382 ns (+0.234) | +0.004 ns (+0.127) | sign-off slack |
-| Hold, every corner | slack >= 0 | frontend +0.106 ns (+0.038); chip +0.095 ns (+0.115) | +0.095 ns (+0.117) | sign-off slack |
-| Flat timing over both levels, both modes | slack >= 0 | setup +0.382 ns, hold +0.095 ns | setup +0.004 ns, hold +0.095 ns | `make check-flat-timing` |
-| Clock insertion from the `clk` pad cell's pad pin | <= 3.5 ns | 3.312 ns slow (3.233), 1.495 ns fast | 3.325 ns slow, 1.496 ns fast | `make check-clock-tree` |
-| Clock insertion from the package pin `clk` | | 3.464 ns slow (3.385), 1.557 ns fast | 3.477 ns slow, 1.558 ns fast | `make check-clock-tree` (`clock_insertion_from_port_ns`) |
-| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns | 0.323 ns slow (0.300), 0.202 ns fast | 0.335 ns slow, 0.203 ns fast | `make check-clock-tree` |
-| Partition's own insertion, slow corner | below 1.64 ns | 1.315 to 1.482 ns (1.640 to 1.781) | frontend unchanged | flow's routed clock report |
-| Partition's band means | within 0.05 ns | 1.390 to 1.426 ns (36 ps) | frontend unchanged | flow's routed clock report |
-| Spare cells | about 250 um pitch, under 0.5% of the core | 83 islands, 1,079 cells, 2.1% of instances, 0.39% of the chip's core | the same 871 at the top, all free | floorplan check, `spares.csv` |
-| Encoder edge to angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 36.0 ns with the pad | 36.0 ns with the pad | tracker unit bench, `make check-encoder-latency` |
-| Core cycles per ADC sample pair | <= 6 | 6 | 6 | chip bench, workload run |
-| Spin rate tracked | >= 3,000 rpm | 3,100 rpm | 3,100 rpm | chip bench, workload run |
-| Die | 3,027 um square | 9,162,729 um2 | 9,162,729 um2 | sign-off goal |
-| Starting utilization | 53% | 53.1% (53.47% with the spares; 57.4% after the tree and repair) | unchanged outline | `make check-utilization` |
-| Static IR drop | 2% chip, 1% frontend | chip 0.53%, frontend 0.59% | chip 0.53% | sign-off ir |
-| DC electromigration | technology limits | worst 47.2% (chip), 55.0% (frontend) of the limit | worst 47.2% (chip) of the limit | `make check-em` |
-| Standard cells (estimate 31,000) | 1.5 x limits | 33,703 at synthesis (18,357 frontend, 15,346 chip) | 15,569 chip (patched synthesis) | sign-off size |
-| SRAMs | 12 | 12 | 12 | |
-| DRC and LVS | clean, no waiver | frontend and chip clean | clean | sign-off drc, lvs |
-| Scan | 2 chains, within 10% | 4,594 and 4,593 flip-flops (166 spares among them), flush passes | 4,611 and 4,609; flush passes | `make check-scan-shift` |
-| Outputs known after reset, four states | none unknown | 0 on RTL and netlists | 0 on the patched RTL and netlist | `make check-four-state` |
-| Coverage | 90% lines and branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | 96.8% / 95.0% (with the threshold run) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | 27 / 18 | sign-off mutants |
-| Power at the workload | | chip 69.1 mW (64.9), frontend 36.0 mW (33.6) | 69.3 mW | sign-off power |
-| ECO: cells added, removed, resized or moved | < 3% | | 581 added, 132 removed, 0 resized, 0 moved: 2.61% of 1.0's 27,283 (2.18%); 2.55% of 1.1's 27,961 | sign-off frozen and goals; ECO stage count |
-| Base against release 1.0 | unchanged | die, 562 fixed components and all pins of both levels the same | the same | `make base-compare` |
+| Target | Limit | Frozen design | ECO | Metal revision | Source |
+|---|---|---|---|---|---|
+| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (28 checks); chip PASS (31 checks) | eco PASS (32 checks) | metal: 30 of 32 checks in the first run, LVS and levels then passed (not yet with --release) | `signoff --release` |
+| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.522 ns (+0.735); chip +0.382 ns (+0.234) | +0.004 ns (+0.127) | +0.135 ns | sign-off slack |
+| Hold, every corner | slack >= 0 | frontend +0.106 ns (+0.038); chip +0.095 ns (+0.115) | +0.095 ns (+0.117) | +0.095 ns | sign-off slack |
+| Flat timing over both levels, both modes | slack >= 0 | setup +0.382 ns, hold +0.095 ns | setup +0.004 ns, hold +0.095 ns | setup +0.135 ns, hold +0.095 ns | `make check-flat-timing` |
+| Clock insertion from the `clk` pad cell's pad pin | <= 3.5 ns | 3.312 ns slow (3.233), 1.495 ns fast | 3.325 ns slow, 1.496 ns fast | 3.325 ns slow, 1.496 ns fast | `make check-clock-tree` |
+| Clock insertion from the package pin `clk` | | 3.464 ns slow (3.385), 1.557 ns fast | 3.477 ns slow, 1.558 ns fast | 3.477 ns slow, 1.558 ns fast | `make check-clock-tree` (`clock_insertion_from_port_ns`) |
+| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns | 0.323 ns slow (0.300), 0.202 ns fast | 0.335 ns slow, 0.203 ns fast | 0.335 ns slow, 0.203 ns fast | `make check-clock-tree` |
+| Partition's own insertion, slow corner | below 1.64 ns | 1.315 to 1.482 ns (1.640 to 1.781) | frontend unchanged | frontend unchanged | flow's routed clock report |
+| Partition's band means | within 0.05 ns | 1.390 to 1.426 ns (36 ps) | frontend unchanged | frontend unchanged | flow's routed clock report |
+| Spare cells | about 250 um pitch, under 0.5% of the core | 83 islands, 1,079 cells, 2.1% of instances, 0.39% of the chip's core | the same 871 at the top, all free | 20 of the top's 871 used, the rest free | floorplan check, `spares.csv` |
+| Encoder edge to angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 36.0 ns with the pad | 36.0 ns with the pad | 36.0 ns with the pad | tracker unit bench, `make check-encoder-latency` |
+| Core cycles per ADC sample pair | <= 6 | 6 | 6 | 6 | chip bench, workload run |
+| Spin rate tracked | >= 3,000 rpm | 3,100 rpm | 3,100 rpm | 3,100 rpm | chip bench, workload run |
+| Die | 3,027 um square | 9,162,729 um2 | 9,162,729 um2 | 9,162,729 um2 | sign-off goal |
+| Starting utilization | 53% | 53.1% (53.47% with the spares; 57.4% after the tree and repair) | unchanged outline | unchanged outline, 57.6% after the tree and repair | `make check-utilization` |
+| Static IR drop | 2% chip, 1% frontend | chip 0.53%, frontend 0.59% | chip 0.53% | chip 0.46% | sign-off ir |
+| DC electromigration | technology limits | worst 47.2% (chip), 55.0% (frontend) of the limit | worst 47.2% (chip) of the limit | worst 47.2% (chip) of the limit | `make check-em` |
+| Standard cells (estimate 31,000) | 1.5 x limits | 33,703 at synthesis (18,357 frontend, 15,346 chip) | 15,569 chip (patched synthesis) | 15,533 chip (revised synthesis); layout cells unchanged | sign-off size |
+| SRAMs | 12 | 12 | 12 | 12 | |
+| DRC and LVS | clean, no waiver | frontend and chip clean | clean | clean (LVS in the second run) | sign-off drc, lvs |
+| Scan | 2 chains, within 10% | 4,594 and 4,593 flip-flops (166 spares among them), flush passes | 4,611 and 4,609; flush passes | 4,611 and 4,609, with the two spare flip-flops in use; flush passes | `make check-scan-shift` |
+| Outputs known after reset, four states | none unknown | 0 on RTL and netlists | 0 on the patched RTL and netlist | 0 on the revised RTL and netlist | `make check-four-state` |
+| Coverage | 90% lines and branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | 96.8% / 95.0% (with the threshold run) | 96.8% / 95.0% (with the alarm run) | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | 27 / 18 | 27 / 18 | sign-off mutants |
+| Power at the workload | | chip 69.1 mW (64.9), frontend 36.0 mW (33.6) | 69.3 mW | 69.34 mW | sign-off power |
+| ECO: cells added, removed, resized or moved | < 3% | | 581 added, 132 removed, 0 resized, 0 moved: 2.61% of 1.0's 27,283 (2.18%); 2.55% of 1.1's 27,961 | 0, 0, 0, 0 against the ECO; 49 nets rerouted, all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
+| Base against release 1.0 | unchanged | die, 562 fixed components and all pins of both levels the same | the same | the same | `make base-compare` |
 
 The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
 `clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
@@ -90,13 +102,27 @@ Closed:
   design, with the late change made again on the new base (run record 14). Against release 1.0 the
   die, pads, macros, pins, RTL, constraints and limits are unchanged (`make base-compare`).
 - Release 1.1 (run record 15).
+- The metal revision (run record 16): the alarm specified in the interface, patches of RTL, model and
+  bench in `metal/` applied to a copy of the late change's sources, a bench case for each rule of the
+  alarm (review M1 to M5 in the design review), a scripted stage that plans the nets from the spare list,
+  rewires 20 spares and routes only the 49 nets whose pins change on Metal1 to Metal4, fill redone on the
+  changed layers, GDS and picture. Only Metal1 to Metal4 and Via1 to Via3 differ from the late change's
+  chip, so no attempt needed Metal5. The threshold compare into `u_core.u_notch.exceeded` went from
+  +0.004 to +0.135 ns through a spare 4x buffer. The routed netlist is proved equal to the revised RTL
+  (`make metal-equiv`), and the workload gives the late change's output pins bit for bit
+  (`make metal-workload-compare`).
 
 Open:
 
+- Release 1.2: the release run (fresh clone, `make signoff SIGNOFF_OPTIONS=--release` over all four
+  configurations, own checks of the three chips, `make handoff` with the revision's folder and its mask
+  comparison) has not been run. The revision's figures are those of its closure run, and the hand-off of
+  `metal/chip` has been built only in parts (mask comparison of run record 16); the worst setup and hold
+  paths of the chip and of the late change by name come with the release run.
 - Five chip mutants and two frontend mutants survive. Each is argued in `tb/surviving_mutants.rst`, and the
   ECO's two in `tb/threshold_mutants.rst` (in `eco/tb.patch`).
-- The ECO's setup margin is 4 ps, on the late change's threshold compare into `u_core.u_notch.exceeded`
-  (0.127 ns in release 1.0). It meets the limit; the ECO stage was kept as in release 1.0.
+- The late change's chip of release 1.1 keeps its setup margin of 4 ps on the threshold compare into
+  `u_core.u_notch.exceeded` (0.127 ns in release 1.0); the metal revision raises it to 0.135 ns.
 - The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
   moves nets with unchanged pins near them (run record 11, Rerouted nets).
 - The partition's tree costs 2.1 mW more clock power than release 1.0's single tree, and the spares 0.9 mW.
@@ -111,12 +137,14 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels, and the failing-case tests of the floorplan check, the ECO's net comparison, the spare list and the base comparison |
+| `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels and its lock, design, bench and coverage checks of the late change and of the metal revision, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels, the revision's workload comparison, and the failing-case tests of the floorplan check, the ECO's net comparison, the revision's stage, change list, mask comparison and workload comparison, the spare list and the base comparison |
 | `make flow` | both levels from RTL to GDS, with pictures and the floorplan checks (spare cells included) |
-| `make signoff` | everything from a clean checkout to GDS, the late change's ECO included, then the whole sign-off of the frontend, the chip and the ECO, and the project's own checks on both chips; `SIGNOFF_OPTIONS=--release` applies the release bars |
+| `make signoff` | everything from a clean checkout to GDS, the late change's ECO and the metal revision included, then the whole sign-off of the frontend, the chip, the ECO and the revision, and the project's own checks on the three chips; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make eco-own-checks` | the project's own checks on the ECO's layout |
-| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, reports and pad list of the frozen levels and of the late change's chip in `build/handoff/`, with each SDC read alone and compared with sign-off, and the pad list with the integration notes |
-| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets`, `test-check-floorplan`, `test-spare-list`, `test-base-compare` | the hand-off's, the ECO's, the floorplan check's and the base comparison's own checks on bad inputs, each of which must fail |
+| `make metal-layout metal-gds metal-picture` | the metal revision on the late change's routed layout, once the late change's DEF hashes as release 1.1's: net plan, rewired spares, the changed nets routed on Metal1 to Metal4, fill on those layers, GDS and picture |
+| `make metal-function`, `metal-equiv`, `metal-own-checks`, `metal-workload-compare` | the revision's sign-off function checks, the proof of its routed netlist against the revised RTL, the own checks on its layout, and its workload against the late change's RTL by the digest of the output pins |
+| `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, reports and pad list of the frozen levels, of the late change's chip and of its metal revision in `build/handoff/`, with each SDC read alone and compared with sign-off, the pad list with the integration notes, the spare lists, the revision's change list, and its masks compared with the late change's GDS |
+| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets`, `test-check-floorplan`, `test-spare-list`, `test-base-compare`, `test-metal-route`, `test-metal-changes`, `test-mask-compare`, `test-metal-workload-compare` | the hand-off's, the ECO's, the floorplan check's, the base comparison's and the metal revision's own checks on bad inputs, each of which must fail |
 | `make base-compare BASE_BUILD=DIR` | die, fixed components and pins of each final layout against those of an older release's build in DIR |
 | `make own-checks` | the project's own checks: flat timing, clock tree, utilization, scan flush, four-state run, encoder latency, electromigration |
 
@@ -139,6 +167,7 @@ the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `model/` | bit-true reference model |
 | `tb/` | chip and frontend benches, unit benches in `tb/unit/`, scan and four-state benches |
 | `eco/` | the late change: patches to the RTL, model and benches, applied to a copy in the build folder |
+| `metal/` | the metal revision: patches to the RTL, model and benches, applied to a copy of the late change's patched sources, and the workload comparison |
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
