@@ -8,7 +8,7 @@ from collections import Counter, defaultdict
 CHANGE_COLUMNS = ["instance", "function", "pin", "net"]
 NET_COLUMNS = ["net", "action", "pins_before", "pins_after", "statements_before", "statements_after"]
 SPARE_COLUMNS = ["island", "instance", "cell", "x_um", "y_um", "orientation", "role", "state", "function"]
-ACTIONS = ["new", "extended", "joined", "pruned", "deleted"]
+ACTIONS = ["new", "extended", "joined", "pruned", "unloaded"]
 
 
 class TableError(Exception):
