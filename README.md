@@ -74,7 +74,7 @@ chip's and the ECO's DEFs byte for byte as in run record 15.
 | Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | 27 / 18 | 27 / 18 | sign-off mutants |
 | Power at the workload | | chip 69.1 mW (64.9), frontend 36.0 mW (33.6) | 69.3 mW | 69.34 mW | sign-off power |
 | ECO: cells added, removed, resized or moved | < 3% | | 581 added, 132 removed, 0 resized, 0 moved: 2.61% of 1.0's 27,283 (2.18%); 2.55% of 1.1's 27,961 | 0, 0, 0, 0 against the ECO; 49 nets rerouted, all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
-| Base against release 1.0 | unchanged | die, 562 fixed components and all pins of both levels the same | the same | the same | `make base-compare` |
+| Base against release 1.0 | unchanged | die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
 
 The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
 `clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
