@@ -226,4 +226,5 @@ chip) follow in the same form.
      - The router works only on the changed nets, with every other net held as blockages. Any other moved
        net fails the stage, and the configuration's goals hold the rerouted nets to the changed count.
      - the stage's comparison of every net with the start; sign-off's frozen check (layers from Via4 up,
-       clock tree) and ``nets_rerouted`` goal; the hand-off's mask comparison
+       clock tree) and ``nets_rerouted`` goal; the hand-off's mask comparison, run end to end in the
+       release run (run record 17)

@@ -305,3 +305,39 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 561,018
+   * - 17
+     - frontend
+     - release 1.2 sign-off from a clean checkout at ``1ad75a9``, SIGNOFF PASS
+     - +0.522
+     - 0
+     - +0.106
+     - none over free tracks
+     - 0
+     - 561,018
+   * - 17
+     - chip
+     - release 1.2 sign-off from a clean checkout at ``1ad75a9``, SIGNOFF PASS
+     - +0.382
+     - 0
+     - +0.095
+     - none over free tracks
+     - 0
+     - 480,215
+   * - 17
+     - eco
+     - release 1.2 sign-off from a clean checkout at ``1ad75a9``, SIGNOFF PASS
+     - +0.004
+     - 0
+     - +0.095
+     - none over free tracks
+     - 0
+     - 487,910
+   * - 17
+     - metal
+     - release 1.2 sign-off from a clean checkout at ``1ad75a9``, SIGNOFF PASS
+     - +0.135
+     - 0
+     - +0.095
+     - n/a: only the 49 changed nets routed
+     - 0
+     - 487,910

@@ -17,14 +17,17 @@ those spare cells, with only Metal1 to Metal4 and Via1 to Via3 changed.
 <img src="doc/images/metal_layout.png" width="400" alt="routed layout of the metal revision of the chip">
 
 The picture is the routed chip of the metal revision (`make metal-picture`, `build/metal/chip/final.png`),
-from the build of run record 16 at commit `e18da12`; at this scale it looks as the late change's chip does.
+from the build of run record 16 at commit `e18da12`; the release run of release 1.2 (run record 17, commit
+`1ad75a9`) drew the same file byte for byte. At this scale it looks as the late change's chip does.
 
-**Release 1.2, not yet signed off.** The revision's closure run (run record 16, scripts of commit
-`e18da12`) passed every check of the `metal` configuration, LVS and the levels check in a second run once
-the frontend's own run existed, and wrote the record; its own checks passed 7 of 7. The release run (a
-fresh clone at one commit, `make signoff SIGNOFF_OPTIONS=--release` over the `frontend`, `chip`, `eco`
-and `metal` configurations, the own checks of all three chips and `make handoff`) has not been run, so
-release 1.2 is open.
+**Release 1.2, signed off**, at commit `1ad75a9`. One `make signoff` with `--release` from an empty
+build in a fresh clone at that commit gave SIGNOFF PASS for the `frontend` (28 checks), the `chip` (31),
+the late change's `eco` (32) and its metal revision `metal` (33), comparing the recorded figures with
+the record of the closure runs (run records 14 and 16); every own check passed on the frozen chip, the
+late change's chip and the revision's chip, and `make handoff` wrote and checked all four folders, the
+revision's mask comparison included (run record 17). The frontend's, the chip's and the late change's
+DEFs hash as in release 1.1. The revision uses 20 spare cells and no new cell, and only Metal1 to Metal4
+and Via1 to Via3 differ from the late change's chip.
 
 **Release 1.1, signed off**, at commit `136454c`. One `make signoff` with `--release` from an empty
 build at that commit gave SIGNOFF PASS for the `frontend`, the `chip` and the late change's `eco`
@@ -40,15 +43,15 @@ and one default clock tree in the partition.
 
 ## Targets and results
 
-The frozen design's and the ECO's figures come from the release run of release 1.1 at commit `136454c`
-(run record 15), whose layouts are those of the closure run, byte for byte (run record 14, which reads the
-figures against release 1.0); release 1.0's figure follows in parentheses where it differs. The metal
-revision's figures come from its closure run (run record 16), whose build rebuilt the frontend's, the
-chip's and the ECO's DEFs byte for byte as in run record 15.
+Every figure comes from the release run of release 1.2 at commit `1ad75a9` (run record 17), whose
+frozen and ECO layouts are those of release 1.1 byte for byte (run records 14 and 15, the former reading
+the figures against release 1.0), and whose revision is that of its closure run (run record 16); release
+1.0's figure follows in parentheses where it differs. The partition's insertion and band means come from
+the flow's routed clock report of the same build.
 
 | Target | Limit | Frozen design | ECO | Metal revision | Source |
 |---|---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (28 checks); chip PASS (31 checks) | eco PASS (32 checks) | metal: 30 of 32 checks in the first run, LVS and levels then passed (not yet with --release) | `signoff --release` |
+| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (28 checks); chip PASS (31 checks) | eco PASS (32 checks) | metal PASS (33 checks) | `signoff --release` |
 | Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.522 ns (+0.735); chip +0.382 ns (+0.234) | +0.004 ns (+0.127) | +0.135 ns | sign-off slack |
 | Hold, every corner | slack >= 0 | frontend +0.106 ns (+0.038); chip +0.095 ns (+0.115) | +0.095 ns (+0.117) | +0.095 ns | sign-off slack |
 | Flat timing over both levels, both modes | slack >= 0 | setup +0.382 ns, hold +0.095 ns | setup +0.004 ns, hold +0.095 ns | setup +0.135 ns, hold +0.095 ns | `make check-flat-timing` |
@@ -63,11 +66,11 @@ chip's and the ECO's DEFs byte for byte as in run record 15.
 | Spin rate tracked | >= 3,000 rpm | 3,100 rpm | 3,100 rpm | 3,100 rpm | chip bench, workload run |
 | Die | 3,027 um square | 9,162,729 um2 | 9,162,729 um2 | 9,162,729 um2 | sign-off goal |
 | Starting utilization | 53% | 53.1% (53.47% with the spares; 57.4% after the tree and repair) | unchanged outline | unchanged outline, 57.6% after the tree and repair | `make check-utilization` |
-| Static IR drop | 2% chip, 1% frontend | chip 0.53%, frontend 0.59% | chip 0.53% | chip 0.46% | sign-off ir |
+| Static IR drop | 2% chip, 1% frontend | chip 0.53%, frontend 0.59% | chip 0.53% | chip 0.53% | sign-off ir |
 | DC electromigration | technology limits | worst 47.2% (chip), 55.0% (frontend) of the limit | worst 47.2% (chip) of the limit | worst 47.2% (chip) of the limit | `make check-em` |
 | Standard cells (estimate 31,000) | 1.5 x limits | 33,703 at synthesis (18,357 frontend, 15,346 chip) | 15,569 chip (patched synthesis) | 15,533 chip (revised synthesis); layout cells unchanged | sign-off size |
 | SRAMs | 12 | 12 | 12 | 12 | |
-| DRC and LVS | clean, no waiver | frontend and chip clean | clean | clean (LVS in the second run) | sign-off drc, lvs |
+| DRC and LVS | clean, no waiver | frontend and chip clean | clean | clean | sign-off drc, lvs |
 | Scan | 2 chains, within 10% | 4,594 and 4,593 flip-flops (166 spares among them), flush passes | 4,611 and 4,609; flush passes | 4,611 and 4,609, with the two spare flip-flops in use; flush passes | `make check-scan-shift` |
 | Outputs known after reset, four states | none unknown | 0 on RTL and netlists | 0 on the patched RTL and netlist | 0 on the revised RTL and netlist | `make check-four-state` |
 | Coverage | 90% lines and branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | 96.8% / 95.0% (with the threshold run) | 96.8% / 95.0% (with the alarm run) | sign-off coverage |
@@ -111,18 +114,16 @@ Closed:
   +0.004 to +0.135 ns through a spare 4x buffer. The routed netlist is proved equal to the revised RTL
   (`make metal-equiv`), and the workload gives the late change's output pins bit for bit
   (`make metal-workload-compare`).
+- Release 1.2 (run record 17), with the worst setup and hold path of each level, mode and corner by
+  name (`scripts/worst_paths.py`).
 
 Open:
 
-- Release 1.2: the release run (fresh clone, `make signoff SIGNOFF_OPTIONS=--release` over all four
-  configurations, own checks of the three chips, `make handoff` with the revision's folder and its mask
-  comparison) has not been run. The revision's figures are those of its closure run, and the hand-off of
-  `metal/chip` has been built only in parts (mask comparison of run record 16); the worst setup and hold
-  paths of the chip and of the late change by name come with the release run.
 - Five chip mutants and two frontend mutants survive. Each is argued in `tb/surviving_mutants.rst`, and the
   ECO's two in `tb/threshold_mutants.rst` (in `eco/tb.patch`).
 - The late change's chip of release 1.1 keeps its setup margin of 4 ps on the threshold compare into
-  `u_core.u_notch.exceeded` (0.127 ns in release 1.0); the metal revision raises it to 0.135 ns.
+  `u_core.u_notch.exceeded` (0.127 ns in release 1.0); the metal revision of release 1.2 raises it to
+  0.135 ns.
 - The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
   moves nets with unchanged pins near them (run record 11, Rerouted nets).
 - The partition's tree costs 2.1 mW more clock power than release 1.0's single tree, and the spares 0.9 mW.
@@ -130,8 +131,8 @@ Open:
 - The three channels under partial placement blockages and the west channel hold no spare island; a
   register there can be up to about 300 um from one.
 - The kit's antenna deck, made stricter for diodes at the partition's edge, found no marker on the frozen
-  chip's GDS, but it ran once as a probe, not as a check shown failing, and not on the ECO's chip (run
-  record 15).
+  chip's GDS (run record 15) nor on the late change's and the revision's (run record 17), but it ran as a
+  probe, not as a check shown failing on a bad input.
 
 ## Use
 
@@ -171,7 +172,7 @@ the OpenROAD flow scripts' platform in `$FLOW_HOME`.
 | `constraints/` | SDC by level and mode |
 | `flow/` | Tcl flow library and each level's setup, floorplan, clock and ECO files |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools |
-| `scripts/` | the project's own checks, the ECO's patch and net comparison, and the hand-off scripts |
+| `scripts/` | the project's own checks, the ECO's patch and net comparison, the hand-off scripts, and the worst-path table of the run records |
 | `signoff/` | sign-off configurations of the frontend, the chip and the ECO, locked limits and the open list |
 | `designs/` | sign-off's design descriptions |
 | `runs/` | the run table and a record of each run that decided something |
