@@ -15,6 +15,7 @@ include metal/compare.mk
 include flow/handoff.mk
 include flow/handoff_sdc.mk
 include flow/base_compare.mk
+include scripts/power.mk
 
 LEVELS := frontend chip
 UNIT_BENCHES := ecd_angle_tracker_tb ecd_notch_tb ecd_clock_reset_tb ecd_adc_capture_tb

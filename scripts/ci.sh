@@ -27,6 +27,7 @@ steps=(
   "test-mask-compare"
   "test-spare-list"
   "test-base-compare"
+  "test-power-breakdown"
 )
 
 passed=0
