@@ -228,3 +228,65 @@ chip) follow in the same form.
      - the stage's comparison of every net with the start; sign-off's frozen check (layers from Via4 up,
        clock tree) and ``nets_rerouted`` goal; the hand-off's mask comparison, run end to end in the
        release run (run record 17)
+
+Release 1.3
+-----------
+
+The findings on the plan of release 1.3 (power recovery by implementation alone, with the bench locked)
+follow in the same form.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 8 30 20
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - W1
+     - The late change's compare into ``u_core.u_notch.exceeded`` held 4 ps in release 1.1, and its share was
+       713 cells against a cap of 818. The setup floor bound only the frozen design, where that path does
+       not exist, so datapath recovery could downsize the cone that the late change taps. The late change's
+       stage, which may not move or resize a start cell, then fails setup or passes 3%.
+     - high
+     - The notch's shifter and compare cone and the launch registers of the threshold compare, with their
+       leaves, are kept out of recovery. The late change's stage runs on every candidate base before a
+       lever is accepted, and its chip has floors of its own (share under 2.8%, setup not below +0.004 ns,
+       aim +0.05 ns).
+     - the late change's stage on each candidate base (run record 19); sign-off of ``eco`` with its goals
+   * - W2
+     - The alarm's stage stopped unless the late change's DEF hashed as release 1.1's, and its change list
+       named generated nets (``net5764``, ``_01769_``, ``eco_24503`` and others). On a new base each name
+       fails to resolve or lands on an unrelated net, such as a spare flip-flop's reset on whatever
+       ``net5764`` has become.
+     - high
+     - The alarm's net plan is derived by query on the late change's chip, by function. The start hash and
+       the goal on rerouted nets are renewed with the base, and the faults of M1 and M2 run again.
+     - the plan's query on release 1.2's late-change chip, which must reproduce that release's table
+       exactly, and its stop on a chip without a needed net; sign-off faults of ``metal``
+   * - W3
+     - Gates on the root of their subtrees, balanced above the gates, is the tree that run record 04
+       rejected: 615 delay buffers above the gates toggled every cycle and flat skew reached 0.66 ns. Gates
+       merged across bands would also couple the bands' trims.
+     - high
+     - Gates are merged only within one band or region, hang under their own tap and are balanced below the
+       gates on extracted wires. A tree lever is accepted only on routed flat skew, insertion and
+       sign-off's rule for the port registers.
+     - the lever table of run record 19 (routed skew and insertion of each tree lever); ``make
+       check-clock-tree``; sign-off clocks
+   * - W4
+     - A gate per spare island closed by a tie could not be opened in metal alone, because the islands hold
+       only tie-low cells, so the alarm's two flip-flops would never be clocked. The gate also widened the
+       islands, whose places are found by search.
+     - medium
+     - The spare flip-flops stay on the clock as released (0.85 mW at the workload).
+     - sign-off of ``metal`` (the alarm run of the chip bench clocks both spare flip-flops)
+   * - W5
+     - The target of 64.9 mW was read on the frozen chip. The part that ships is the metal revision, 0.25 mW
+       above the frozen chip in release 1.2, so a frozen chip at 64.8 mW passed while the delivered part
+       stayed above release 1.0's figure.
+     - medium
+     - The power goal holds on each of the three chips, the revision included, and the breakdown is given
+       for all of them.
+     - goals on ``power_mw`` in the sign-off configurations of ``chip``, ``eco`` and ``metal``; run record 18

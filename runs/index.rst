@@ -341,3 +341,13 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - n/a: only the 49 changed nets routed
      - 0
      - 487,910
+   * - 18
+     - all four
+     - power breakdown of release 1.2's sign-off runs (run 17's layouts); power check repeated on the
+       same layouts with equal figures
+     - as run 17
+     - as run 17
+     - as run 17
+     - as run 17
+     - as run 17
+     - as run 17
