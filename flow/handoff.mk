@@ -40,7 +40,7 @@ HANDOFF_CHECKS_metal/chip := $(BUILD_DIR)/metal/checks
 # change's chip, with every datatype, and takes spares by the change table.
 HANDOFF_MASK_REFERENCE_metal/chip := $(BUILD_DIR)/eco/chip/final/ecd_chip.gds
 HANDOFF_MASK_ALLOWED_metal/chip := Metal1,Metal2,Metal3,Metal4,Via1,Via2,Via3
-HANDOFF_CHANGE_TABLE_metal/chip := $(FLOW_DIR)/chip/metal_change.csv
+HANDOFF_CHANGE_TABLE_metal/chip := $(HANDOFF_RESULTS_metal/chip)/metal_change.csv
 HANDOFF_SPARES_SAME_AS_eco/chip := frozen/chip
 HANDOFF_SPARES_SAME_AS_metal/chip := eco/chip
 
@@ -209,10 +209,11 @@ chip folders also hold pads.csv, the pad list found in the layout by
 scripts/pad_list.tcl. Every folder holds spares.csv, the spare cells found in
 the layout by scripts/spare_list.py. Each of them is still free in the first three
 folders, and the list of eco/chip equals that of frozen/chip. In metal/chip every
-spare that the change table (flow/chip/metal_change.csv) names is marked used with
-its new function, every other one is still free, and the list equals that of
-eco/chip but for the used cells. The integration notes (Hand-off files) describe
-each file, and SHA256SUMS lists them.
+spare that the change table names is marked used with its new function, every
+other one is still free, and the list equals that of eco/chip but for the used
+cells. The revision's stage writes that table (metal_change.csv in its results)
+by query on the layout of eco/chip. The integration notes (Hand-off files)
+describe each file, and SHA256SUMS lists them.
 
 Each SDC is the committed constraints of its level and mode as a timing session
 of the folder's netlist and parasitics read them, written out again with every

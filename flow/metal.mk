@@ -4,17 +4,20 @@
 
 METAL_CHIP := $(BUILD_DIR)/metal/chip
 METAL_BASE := $(BUILD_DIR)/eco/chip
-METAL_CHANGE := $(FLOW_DIR)/chip/metal_change.csv
+METAL_CHANGE := $(METAL_CHIP)/metal_change.csv
+METAL_LIBERTY := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 METAL_TOP_LAYER := Metal4
 METAL_HELD_LAYERS := Via4,Metal5,TopVia1,TopMetal1,TopVia2,TopMetal2
 METAL_CHANGED_LAYERS := Metal1,Metal2,Metal3,Metal4
 METAL_THREADS ?= 4
 
-# the late change's chip of release 1.1, as run record 15 gives its DEF
+# The hash of the late change's DEF of the release that the revision is made on, with that release's
+# name for the messages. A revision on another release renews both.
+METAL_BASE_RELEASE := 1.1
 METAL_BASE_SHA256 := e48877502b99dd295515d9c10f7d64f0274af197908c0b59397fc6e08abd0e79
 METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 METAL_SCRIPTS := scripts/metal_route.py scripts/spare_list.py $(FLOW_DIR)/chip/metal.tcl $(FLOW_DIR)/chip/metal_final.tcl \
-  $(FLOW_DIR)/chip/setup.tcl $(METAL_CHANGE)
+  $(FLOW_DIR)/chip/setup.tcl
 
 .PHONY: metal-layout metal-gds metal-start
 metal-layout: $(METAL_CHIP)/final.odb
@@ -25,12 +28,30 @@ metal-gds: $(METAL_CHIP)/final/ecd_chip.gds
 metal-start:
 	@test -f $(METAL_BASE)/final/ecd_chip.def || { echo "metal revision: the late change's layout must be built first"; exit 1; }
 	@echo "$(METAL_BASE_SHA256)  $(METAL_BASE)/final/ecd_chip.def" | sha256sum --check --status \
-	  || { echo "metal revision: the late change's DEF does not hash as release 1.1's; stopped"; exit 1; }
-	@echo "metal revision: the late change's DEF hashes as release 1.1's"
+	  || { echo "metal revision: the late change's DEF does not hash as release $(METAL_BASE_RELEASE)'s; stopped"; exit 1; }
+	@echo "metal revision: the late change's DEF hashes as release $(METAL_BASE_RELEASE)'s"
 
-$(METAL_CHIP)/metal.key: FORCE | metal-start
+# The net plan, found by query on the late change's DEF: each net by its function in the netlist, each
+# spare by its distance to the cells in place that it joins. The stage reads this table and its spare list.
+$(METAL_CHIP)/plan.key: FORCE | metal-start
 	@mkdir -p $(@D)
-	@sha256sum $(METAL_SCRIPTS) $(METAL_LEFS) $(METAL_BASE)/final/ecd_chip.def $(LEF_FILES_metal) > $@.files
+	@sha256sum scripts/metal_plan.py scripts/spare_list.py $(SPARE_LEF) $(METAL_LIBERTY) \
+	  $(METAL_BASE)/final/ecd_chip.def > $@.files
+	@sed 's/ .*//' $@.files | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "metal plan: inputs changed"; fi
+
+$(METAL_CHANGE): $(METAL_CHIP)/plan.key
+	@rm -f $@
+	@$(PYTHON) scripts/spare_list.py $(METAL_BASE)/final/ecd_chip.def --lef $(SPARE_LEF) --out $(METAL_CHIP)/spares_start.csv \
+	  > $(METAL_CHIP)/query.log 2>&1 || { cat $(METAL_CHIP)/query.log; exit 1; }
+	@$(PYTHON) scripts/metal_plan.py --start $(METAL_BASE)/final/ecd_chip.def --liberty $(METAL_LIBERTY) \
+	  --spares $(METAL_CHIP)/spares_start.csv --out $@ >> $(METAL_CHIP)/query.log 2>&1 \
+	  || { cat $(METAL_CHIP)/query.log; exit 1; }
+	@grep '^metal plan' $(METAL_CHIP)/query.log
+
+$(METAL_CHIP)/metal.key: $(METAL_CHANGE) FORCE | metal-start
+	@mkdir -p $(@D)
+	@sha256sum $(METAL_SCRIPTS) $(METAL_CHANGE) $(METAL_LEFS) $(METAL_BASE)/final/ecd_chip.def $(LEF_FILES_metal) > $@.files
 	@{ sed 's/ .*//' $@.files; echo "$(METAL_TOP_LAYER) $(METAL_HELD_LAYERS) $(METAL_THREADS) $(PLATFORM_DIR)"; } \
 	  | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "metal revision: inputs changed"; fi
@@ -41,11 +62,9 @@ LEF_FILES_metal := $(LEFS_chip)
 $(METAL_CHIP)/final/ecd_chip.def: $(METAL_CHIP)/metal.key
 	@mkdir -p $(@D)
 	@start=$$(date +%s); \
-	$(PYTHON) scripts/spare_list.py $(METAL_BASE)/final/ecd_chip.def --lef $(SPARE_LEF) --out $(METAL_CHIP)/spares_start.csv \
-	  > $(METAL_CHIP)/plan.log 2>&1 || { cat $(METAL_CHIP)/plan.log; exit 1; }; \
 	$(PYTHON) scripts/metal_route.py plan --start $(METAL_BASE)/final/ecd_chip.def --change $(METAL_CHANGE) \
 	  --spares $(METAL_CHIP)/spares_start.csv --lef $(METAL_LEFS) --cells-out $(METAL_CHIP)/plan_cells.csv \
-	  --nets-out $(METAL_CHIP)/plan_nets.csv >> $(METAL_CHIP)/plan.log 2>&1 || { cat $(METAL_CHIP)/plan.log; exit 1; }; \
+	  --nets-out $(METAL_CHIP)/plan_nets.csv > $(METAL_CHIP)/plan.log 2>&1 || { cat $(METAL_CHIP)/plan.log; exit 1; }; \
 	tail -n 1 $(METAL_CHIP)/plan.log; \
 	$(PYTHON) scripts/metal_route.py revise --start $(METAL_BASE)/final/ecd_chip.def --change $(METAL_CHANGE) \
 	  --lef $(METAL_LEFS) --held-layers $(METAL_HELD_LAYERS) --patched $(METAL_CHIP)/patched.def \
@@ -144,6 +163,39 @@ test-metal-route:
 	  || { cat $(METAL_TEST)/start.log; echo "test-metal-route: another start passed"; exit 1; }
 	@grep -h 'stopped' $(METAL_TEST)/start.log
 	@echo "test-metal-route: passed"
+
+# the plan's query on a hand-made layout: the good case gives its table, each bad case stops and says why
+METAL_PLAN_CASE := tests/cases/metal_plan
+METAL_PLAN_TEST := $(BUILD_DIR)/metal/plan_test
+.PHONY: test-metal-plan
+test-metal-plan:
+	@rm -rf $(METAL_PLAN_TEST)
+	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) renamed open split full equal
+	@$(PYTHON) scripts/spare_list.py $(METAL_PLAN_TEST)/good.def --lef $(SPARE_LEF) --out $(METAL_PLAN_TEST)/spares.csv \
+	  > $(METAL_PLAN_TEST)/spares.log 2>&1 || { cat $(METAL_PLAN_TEST)/spares.log; echo "test-metal-plan: no spare list"; exit 1; }
+	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/good.def --liberty $(METAL_LIBERTY) \
+	  --spares $(METAL_PLAN_TEST)/spares.csv --out $(METAL_PLAN_TEST)/good.csv > $(METAL_PLAN_TEST)/good.log 2>&1 \
+	  || { cat $(METAL_PLAN_TEST)/good.log; echo "test-metal-plan: the good case failed"; exit 1; }
+	@head -n 1 $(METAL_PLAN_TEST)/good.log
+	@diff $(METAL_PLAN_TEST)/expected.csv $(METAL_PLAN_TEST)/good.csv \
+	  || { echo "test-metal-plan: the good case gave another plan"; exit 1; }
+	@for case in renamed open split full equal; do \
+	  case $$case in \
+	    renamed) expected='^FAIL metal plan: register u_core.u_registers.command_read: 0 found';; \
+	    open) expected='^FAIL metal plan: u_core.u_notch.bin_done.*/Q is on no net';; \
+	    split) expected='^FAIL metal plan: address bit 1 .*: 2 nets found (address_1_copy, address_1_far)';; \
+	    full) expected='^FAIL metal plan: no reset net of .* has room for two more loads';; \
+	    equal) expected='^FAIL metal plan: compare repeater: spare_c0_r0 and spare_c1_r0 are equally near';; \
+	  esac; \
+	  ! $(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/$$case.def --liberty $(METAL_LIBERTY) \
+	    --spares $(METAL_PLAN_TEST)/spares.csv --out $(METAL_PLAN_TEST)/$$case.csv > $(METAL_PLAN_TEST)/$$case.log 2>&1 \
+	    || { echo "test-metal-plan: the case $$case passed"; exit 1; }; \
+	  grep -q "$$expected" $(METAL_PLAN_TEST)/$$case.log \
+	    || { cat $(METAL_PLAN_TEST)/$$case.log; echo "test-metal-plan: the case $$case failed for another cause"; exit 1; }; \
+	  test ! -e $(METAL_PLAN_TEST)/$$case.csv || { echo "test-metal-plan: the case $$case wrote a plan"; exit 1; }; \
+	  echo "$$case: $$(head -n 1 $(METAL_PLAN_TEST)/$$case.log)"; \
+	done
+	@echo "test-metal-plan: passed"
 
 # equivalence of the revision's routed netlist, spares and all, with the revised RTL, by the frozen levels' rule
 TOP_metal := $(TOP_chip)

@@ -21,6 +21,7 @@ steps=(
   "early-chip"
   "test-eco-nets"
   "test-metal-route"
+  "test-metal-plan"
   "metal-workload-compare"
   "test-metal-workload-compare"
   "test-metal-changes"
