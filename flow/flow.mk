@@ -17,7 +17,7 @@ FLOW_STAGES := floorplan place cts route final
 FLOW_COMMON := $(addprefix $(FLOW_DIR)/lib/,read.tcl save.tcl)
 FLOW_SCRIPTS_floorplan := $(addprefix $(FLOW_DIR)/lib/,floorplan.tcl tracks.tcl scan_objects.tcl scan_swap.tcl)
 FLOW_SCRIPTS_place := $(addprefix $(FLOW_DIR)/lib/,place.tcl spares.tcl scan_objects.tcl scan_stitch.tcl reset_tree.tcl)
-FLOW_SCRIPTS_cts := $(addprefix $(FLOW_DIR)/lib/,cts.tcl clock_branches.tcl)
+FLOW_SCRIPTS_cts := $(addprefix $(FLOW_DIR)/lib/,cts.tcl clock_branches.tcl gate_merge.tcl)
 FLOW_SCRIPTS_route := $(addprefix $(FLOW_DIR)/lib/,route.tcl partition_diodes.tcl)
 FLOW_SCRIPTS_final := $(addprefix $(FLOW_DIR)/lib/,final.tcl report.tcl clock_report.tcl clock_branches.tcl)
 FLOW_LEVEL_floorplan := floorplan.tcl
@@ -191,3 +191,19 @@ $(BUILD_DIR)/%/check_floorplan.rpt: $(BUILD_DIR)/%/place.odb scripts/check_floor
 
 include $(FLOW_DIR)/eco.mk
 include $(FLOW_DIR)/metal.mk
+
+# The flow's power estimate of a stage at the typical corner, with the workload's toggle rates of an
+# earlier sign-off run (POWER_ACTIVITY), on estimated wires or, for the final stage, extracted ones.
+POWER_LEVEL ?= frontend
+POWER_STAGE ?= cts
+POWER_ACTIVITY ?= $(BUILD_DIR)/signoff/$(POWER_LEVEL)/activity/activity.tcl
+.PHONY: power-estimate
+power-estimate:
+	@test -f $(POWER_ACTIVITY) || { echo "power estimate: no activity at $(POWER_ACTIVITY)"; exit 1; }
+	@LEVEL=$(POWER_LEVEL) STAGE=$(POWER_STAGE) FLOW_DIR=$(FLOW_DIR) BUILD_DIR=$(BUILD_DIR) RESULTS=$(BUILD_DIR)/$(POWER_LEVEL) \
+	PLATFORM_DIR=$(PLATFORM_DIR) NETLIST= SDC_FILE=$(SDC_$(POWER_LEVEL)) STAGE_INPUT=$(BUILD_DIR)/$(POWER_LEVEL)/$(POWER_STAGE).odb \
+	CLOCK_TREE_BUILT=1 POWER_ACTIVITY=$(POWER_ACTIVITY) POWER_TABLE=$(BUILD_DIR)/$(POWER_LEVEL)/$(POWER_STAGE).power.tsv \
+	POWER_SPEF=$(if $(filter final,$(POWER_STAGE)),$(BUILD_DIR)/$(POWER_LEVEL)/final/ecd_$(POWER_LEVEL).spef) \
+	  $(PNR) -exit -no_splash -threads $(FLOW_THREADS) $(FLOW_DIR)/lib/power.tcl > $(BUILD_DIR)/$(POWER_LEVEL)/$(POWER_STAGE).power.log 2>&1 \
+	  || { tail -n 5 $(BUILD_DIR)/$(POWER_LEVEL)/$(POWER_STAGE).power.log; exit 1; }
+	@grep '^power estimate' $(BUILD_DIR)/$(POWER_LEVEL)/$(POWER_STAGE).power.log

@@ -97,7 +97,7 @@ dict for {region tap} $taps {
 }
 create_clock -name tap_smp -period [expr {6 * $period}] [get_pins $SMP_CLOCK_MUX/X]
 create_clock -name tap_out -period [expr {4 * $period}] [get_pins $OUT_CLOCK_MUX/X]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $CTS_BUF_LIST \
+clock_tree_synthesis -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST \
   -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -max_skew $CTS_MAX_SKEW
 delete_clock [get_clocks tap_*]
@@ -110,7 +110,7 @@ set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 estimate_parasitics -placement
 
-set added [balance_regions tree {estimate_parasitics -placement}]
+set added [balance_regions tree {estimate_parasitics -placement} $CLOCK_TREE_SHORTFALL]
 detailed_placement
 estimate_parasitics -placement
 report_means "tree, after" [region_means]

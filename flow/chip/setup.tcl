@@ -28,7 +28,9 @@ set SETUP_CORNER slow
 set DONT_USE_CELLS {sg13g2_IOPad* sg13g2_sighold sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 # timing
-set SETUP_SLACK_MARGIN 0.0
+# Repair works without sign-off's 5% derates, which cost the tracker's loop (7 ns of logic) about
+# 0.35 ns. With no margin it missed sign-off by up to 0.44 ns on a new placement; 0.3 ns holds it.
+set SETUP_SLACK_MARGIN 0.3
 set MAX_TRANSITION 0.75
 set CLOCK_PORT clk
 
@@ -161,6 +163,11 @@ set CLOCK_REPEATER_DISTANCE 500
 set CLOCK_DELAY_CELL sg13g2_dlygate4sd3_1
 set CLOCK_TRIM_CELLS {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
 set CLOCK_BALANCE_TOLERANCE 0.05
+# Estimated wires put the near regions 0.8 to 0.9 ns early of their routed arrival and the far
+# ones only 0.5 to 0.66 ns, so a tree balanced to the latest region on the estimate left a padded
+# near region latest once routed, and every other region was padded to it. The tree stage now aims
+# 0.35 ns short of the latest, and the routed stage brings the regions together on extracted wires.
+set CLOCK_TREE_SHORTFALL 0.35
 set CLOCK_ROOTS {
   near {partition south_west west test}
   far {band_1 band_2_a band_2_b band_3_a band_3_b}
@@ -175,6 +182,7 @@ set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
 # the flat budget of 0.6 ns holds the partition's own 0.13 ns and what routing adds to the tree
 set CTS_MAX_SKEW 0.15
+set CTS_ROOT_BUF sg13g2_buf_16
 set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 # hold into the SRAMs needs a tenth of a nanosecond in hand
 set HOLD_SLACK_MARGIN 0.1

@@ -5,6 +5,8 @@
 # of the early bands' taps until every band's mean arrival matches the latest.
 source $::env(FLOW_DIR)/lib/clock_branches.tcl
 
+source $::env(FLOW_DIR)/lib/gate_merge.tcl
+
 # the pin's loads by band
 set pin [$block findBTerm $CLOCK_PORT]
 set pin_net [$pin getNet]
@@ -68,7 +70,7 @@ delete_clock [get_clocks core_clk]
 dict for {region tap} $taps {
   create_clock -name tap_$region -period $period [get_pins clock_tap_$region/X]
 }
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list $CTS_BUF_LIST \
+clock_tree_synthesis -root_buf $CTS_ROOT_BUF -buf_list $CTS_BUF_LIST \
   -sink_clustering_size $CTS_CLUSTER_SIZE -sink_clustering_max_diameter $CTS_CLUSTER_DIAMETER \
   -max_skew $CTS_MAX_SKEW
 delete_clock [get_clocks tap_*]
@@ -95,6 +97,9 @@ dict for {region tap} $taps {
   odb::dbInst_destroy $root
   odb::dbNet_destroy $root_net
 }
+detailed_placement
+
+resize_leaves
 detailed_placement
 
 # back to the design's clock to balance the bands' mean arrivals

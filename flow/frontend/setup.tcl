@@ -99,10 +99,19 @@ set CLOCK_BALANCE_TOLERANCE 0.05
 # extracted wires do, so the tree is balanced only to within 0.2 ns and the
 # routed stage adds the rest
 set CLOCK_TREE_SHORTFALL 0.2
+# synthesis splits the registers of one enable over gates of about six each; they are merged
+# again within each band, since a gate's clock pin toggles every cycle and its subtree only when open
+set CLOCK_GATE_CELL sg13g2_slgcp_1
 set CTS_CLUSTER_SIZE 8
 set CTS_CLUSTER_DIAMETER 60
 set CTS_MAX_SKEW 0.15
-set CTS_BUF_LIST {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# with 16x buffers in its list the tree builder took them for most levels and for the gated
+# subtrees' roots, and the band trees drew 10.6 mW; 8x at most, and 4x at the leaves, keep the
+# insertion and draw about 4 mW less
+set CTS_ROOT_BUF sg13g2_buf_8
+set CTS_BUF_LIST {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8}
+set CTS_LEAF_BUF sg13g2_buf_4
+set CTS_LEAF_SIZES {sg13g2_buf_8 sg13g2_buf_16}
 set HOLD_SLACK_MARGIN 0.05
 
 # route

@@ -191,3 +191,29 @@ proc balance_regions {title refresh {shortfall 0.0}} {
   }
   return $added
 }
+
+# The tree builder takes the largest buffer of its list for most cells, leaves included, though a
+# leaf drives at most a cluster of eight clock pins nearby. Leaves of CTS_LEAF_SIZES are set to
+# CTS_LEAF_BUF, which keeps the slew at the pins well within the limit; the levels above keep
+# their size, so insertion barely moves. A leaf is a tree cell that drives no buffer.
+proc resize_leaves {} {
+  global block CTS_LEAF_BUF CTS_LEAF_SIZES
+  set leaf_master [[ord::get_db] findMaster $CTS_LEAF_BUF]
+  set resized 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]] || [[$inst getMaster] getName] ni $CTS_LEAF_SIZES} {
+      continue
+    }
+    set leaf 1
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+      if {[$iterm isInputSignal] && [string match sg13g2_buf_* [[[$iterm getInst] getMaster] getName]]} {
+        set leaf 0
+      }
+    }
+    if {$leaf} {
+      $inst swapMaster $leaf_master
+      incr resized
+    }
+  }
+  puts "clock: $resized leaf buffers resized to $CTS_LEAF_BUF"
+}
