@@ -30,18 +30,18 @@ eco,setup_slack_ns,0.004296
 eco,synth_cells,15569
 eco,timed_endpoints,12282
 eco,wire_length_um,2.69676e+06
-frontend,cell_area_um2,561018
+frontend,cell_area_um2,515155
 frontend,core_area_um2,813541
 frontend,die_area_um2,839058
 frontend,excepted_endpoints,0
 frontend,exceptions,8
-frontend,hold_slack_ns,0.105525
+frontend,hold_slack_ns,0.099947
 frontend,period_ns,8.5106
-frontend,power_mw,35.9945
-frontend,setup_slack_ns,0.521555
+frontend,power_mw,27.6744
+frontend,setup_slack_ns,0.807256
 frontend,synth_cells,18357
-frontend,timed_endpoints,18086
-frontend,wire_length_um,960750
+frontend,timed_endpoints,16594
+frontend,wire_length_um,934703
 metal,bench_adc_sample_cycles,6
 metal,bench_spin_rpm,3100
 metal,cell_area_um2,487910

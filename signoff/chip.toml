@@ -132,3 +132,17 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are added in the layout, and functional mode holds scan_en low"
+
+# Release 1.3 recovers the chip's power at the workload to release 1.0's figure of 64.9 mW, on each of the
+# frozen chip, the late change's chip and the revision that ships. Hold keeps a floor of its own.
+[[goal]]
+figure = "power_mw"
+max = 64.9
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10

@@ -159,3 +159,18 @@ max = 0
 [[goal]]
 figure = "cells_resized"
 max = 0
+
+# Release 1.3 recovers the chip's power at the workload to release 1.0's figure of 64.9 mW, on each of the
+# frozen chip, the late change's chip and the revision that ships. Hold keeps a floor of its own.
+[[goal]]
+figure = "power_mw"
+max = 64.9
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
+
+# the late change's compare may not lose setup against release 1.1's +0.004 ns (aim +0.05 ns)
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.004

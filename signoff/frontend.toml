@@ -33,3 +33,17 @@ reason = "scan flops and the chain segments are added in the layout, and functio
 what = "unread_input"
 names = ["test_mode"]
 reason = "declared so that the partition's ports match the plan; the frontend holds no memory or clock mux for test mode to act on"
+
+# Release 1.3 recovers the partition's power at the workload to release 1.0's figure. Setup and hold
+# keep floors of their own, since the margin is spent on smaller clock buffers.
+[[goal]]
+figure = "power_mw"
+max = 33.6
+
+[[goal]]
+figure = "setup_slack_ns"
+min = 0.10
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05

@@ -179,3 +179,13 @@ fails = "bench"
 patch = "tests/faults/metal_event_from_exceeded.patch"
 build = "make metal-sources"
 fails = "bench"
+
+# Release 1.3 recovers the chip's power at the workload to release 1.0's figure of 64.9 mW, on each of the
+# frozen chip, the late change's chip and the revision that ships. Hold keeps a floor of its own.
+[[goal]]
+figure = "power_mw"
+max = 64.9
+
+[[goal]]
+figure = "hold_slack_ns"
+min = 0.05
