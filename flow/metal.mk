@@ -170,7 +170,7 @@ METAL_PLAN_TEST := $(BUILD_DIR)/metal/plan_test
 .PHONY: test-metal-plan
 test-metal-plan:
 	@rm -rf $(METAL_PLAN_TEST)
-	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) renamed open split full equal
+	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) renamed open split upper full equal far
 	@$(PYTHON) scripts/spare_list.py $(METAL_PLAN_TEST)/good.def --lef $(SPARE_LEF) --out $(METAL_PLAN_TEST)/spares.csv \
 	  > $(METAL_PLAN_TEST)/spares.log 2>&1 || { cat $(METAL_PLAN_TEST)/spares.log; echo "test-metal-plan: no spare list"; exit 1; }
 	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/good.def --liberty $(METAL_LIBERTY) \
@@ -179,13 +179,15 @@ test-metal-plan:
 	@head -n 1 $(METAL_PLAN_TEST)/good.log
 	@diff $(METAL_PLAN_TEST)/expected.csv $(METAL_PLAN_TEST)/good.csv \
 	  || { echo "test-metal-plan: the good case gave another plan"; exit 1; }
-	@for case in renamed open split full equal; do \
+	@for case in renamed open split upper full equal far; do \
 	  case $$case in \
 	    renamed) expected='^FAIL metal plan: register u_core.u_registers.command_read: 0 found';; \
 	    open) expected='^FAIL metal plan: u_core.u_notch.bin_done.*/Q is on no net';; \
 	    split) expected='^FAIL metal plan: address bit 1 .*: 2 nets found (address_1_copy, address_1_far)';; \
+	    upper) expected='^FAIL metal plan: address bits 5 to 2 at 0, at the decode gates: 2 nets found';; \
 	    full) expected='^FAIL metal plan: no reset net of .* has room for two more loads';; \
 	    equal) expected='^FAIL metal plan: compare repeater: spare_c0_r0 and spare_c1_r0 are equally near';; \
+	    far) expected='^FAIL metal plan: bin_done: no copy of it reaches an island.s repeater within 250 um';; \
 	  esac; \
 	  ! $(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/$$case.def --liberty $(METAL_LIBERTY) \
 	    --spares $(METAL_PLAN_TEST)/spares.csv --out $(METAL_PLAN_TEST)/$$case.csv > $(METAL_PLAN_TEST)/$$case.log 2>&1 \

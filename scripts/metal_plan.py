@@ -5,12 +5,15 @@ import os
 import re
 import sys
 
+import metal_route
+
 CHANGE_COLUMNS = ["instance", "function", "pin", "net"]
 SPARE_COLUMNS = ["island", "instance", "cell", "x_um", "y_um", "orientation", "role", "state"]
 ADDRESS_BITS = 6
 EVENT_BITS = 7
 # distances closer than this are a tie, which stops the plan
 SAME_UM = 1.0
+PIN_ALLOWANCE_UM = 10.0
 
 # The revision's cells and pins. A net written @name is found in the layout by query, the others are new.
 CHANGE = [
@@ -412,7 +415,9 @@ def queries(layout):
                               "chip read select, low, at its gate")
 
     # address terms of 0x02 and 0x03
-    nets["upper_address"] = one(found["upper_address"], "address bits 5 to 2 at 0")
+    # repair may put the term behind a buffer: the copy at the decode gates is taken
+    nets["upper_address"] = one({net for net in found["upper_address"] if layout.logic_loads(net)},
+                                "address bits 5 to 2 at 0, at the decode gates")
     decode_gates = layout.logic_loads(nets["upper_address"])
     nets["address_1"] = one({net for net in found["address_1"] if layout.logic_loads(net) & decode_gates},
                             "address bit 1 at the gates of bits 5 to 2")
@@ -539,13 +544,48 @@ def place_spares(layout, spares, nets, in_place):
     return placed
 
 
+# Copies of a net behind non-inverting buffers, nearest first in the buffer chain.
+def buffered_copies(layout, net):
+    copies, frontier = [], [net]
+    while frontier:
+        source = frontier.pop(0)
+        for instance, pin in sorted(layout.nets[source]):
+            if instance == "PIN" or (instance, pin) in layout.drivers(source):
+                continue
+            if layout.copy_kind(instance) == "buffer":
+                copy = layout.pin_net(instance, next(iter(layout.functions(instance))))
+                copies.append(copy)
+                frontier.append(copy)
+    return copies
+
+
+# The bin_done register drives at 1, so its net with the repeater must stay within the reach of a
+# drive-1 net: its routed wire and the step to the repeater, with room for the pins' offsets.
+def within_reach(layout, routing, net, repeater, reach):
+    driver = layout.drivers(net)[0][0]
+    if metal_route.drive(layout.master(driver)) != 1:
+        return True
+    here = layout.place(repeater)
+    step_um = min(step(here, layout.place(instance)) for instance, _ in layout.nets[net] if instance != "PIN")
+    return metal_route.wire_length(routing.nets[net], None) + step_um <= reach - PIN_ALLOWANCE_UM
+
+
 def plan(arguments):
     layout = Layout(arguments.start, read_liberty(arguments.liberty))
     spares = read_spares(arguments.spares)
     nets, compare_gate = queries(layout)
     in_place = {role: layout.register(name) for role, name in IN_PLACE.items()}
     in_place["compare gate"] = compare_gate
-    placed = place_spares(layout, spares, nets, in_place)
+
+    # bin_done is tapped at its register or, past the reach, at the first buffered copy within it
+    routing = metal_route.Design(arguments.start)
+    for tap in [nets["bin_done"]] + buffered_copies(layout, nets["bin_done"]):
+        nets["bin_done"] = tap
+        placed = place_spares(layout, spares, nets, in_place)
+        if within_reach(layout, routing, tap, placed["bin_done repeater"], arguments.reach):
+            break
+    else:
+        raise Undecided(f"bin_done: no copy of it reaches an island's repeater within {arguments.reach:g} um")
 
     # the xor2 repeats its input only with its other input held low
     repeater = placed["enable repeater"]
@@ -598,6 +638,7 @@ def main():
     parser.add_argument("--liberty", nargs="+", required=True, help="Liberty with the functions of the cells")
     parser.add_argument("--spares", required=True, help="spare list of the start")
     parser.add_argument("--fanout", type=int, default=8)
+    parser.add_argument("--reach", type=float, default=250.0, help="longest wire of a drive-1 net, um")
     parser.add_argument("--out", required=True)
     arguments = parser.parse_args()
     if os.path.exists(arguments.out):

@@ -140,7 +140,8 @@ def good():
 
     # decodes of 0x02 and 0x03
     case.cell("upper_gate", "sg13g2_nor4_1", 250, 330, A=address[2], B=address[3], C=address[4], D=address[5],
-              Y="decode_upper")
+              Y="decode_upper_source")
+    case.cell("upper_repeater", "sg13g2_buf_1", 250, 330, A="decode_upper_source", X="decode_upper")
     case.cell("address_1_inverter", "sg13g2_inv_1", 240, 330, A=address[1], Y="address_1_n")
     case.cell("address_1_repeater", "sg13g2_inv_1", 250, 330, A="address_1_n", Y="address_1_copy")
     case.cell("address_1_far_repeater", "sg13g2_buf_1", 150, 330, A=address[1], X="address_1_far")
@@ -216,6 +217,10 @@ def bad(change):
         case.move(NOTCH + "bin_done$_DFF_PN0_", "Q", None)
     elif change == "split":
         case.move("decode_3_gate", "B", "address_1_far")
+    elif change == "upper":
+        case.move("decode_2_gate", "B", "decode_upper_source")
+    elif change == "far":
+        case.components[escaped(NOTCH + "bin_done") + "$_DFF_PN0_"][1:3] = [3000.0, 3000.0]
     elif change == "full":
         for name in (escaped(REGISTERS + "command_data[7]") + "$_DFFE_PN0P_",
                      escaped(REGISTERS + "read_data[7]") + "$_DFFE_PN0P_"):
