@@ -14,6 +14,7 @@ EVENT_BITS = 7
 # distances closer than this are a tie, which stops the plan
 SAME_UM = 1.0
 PIN_ALLOWANCE_UM = 10.0
+FLIP_FLOP_SIZE_UM = (16.8, 3.78)
 
 # The revision's cells and pins. A net written @name is found in the layout by query, the others are new.
 CHANGE = [
@@ -46,8 +47,7 @@ CHANGE = [
 # island nearest the cells in place that drive its inputs; the others follow the group they serve. The
 # two flip-flops sit with the enable load, which drives IRQ_ENABLE[7] and reads it back.
 PLACEMENT = [
-    (["enable load:mux2"], "sources"),
-    (["hit register:dff", "enable register:dff"], "with enable load"),
+    (["enable load:mux2", "hit register:dff", "enable register:dff"], "sources"),
     (["hit repeater:buf_4"], "with hit register"),
     (["enable repeater:xor2"], "with enable register"),
     (["clear:nand2"], "sources"),
@@ -508,8 +508,8 @@ def sources(layout, group, nets, in_place, spares):
     return found
 
 
-def place_spares(layout, spares, nets, in_place):
-    free = [spare for spare in spares if spare["state"] == "free"]
+def place_spares(layout, spares, nets, in_place, held=frozenset()):
+    free = [spare for spare in spares if spare["state"] == "free" and spare["instance"] not in held]
     by_name = {spare["instance"]: spare for spare in spares}
     placed = {}
     for group, rule in PLACEMENT:
@@ -542,6 +542,22 @@ def place_spares(layout, spares, nets, in_place):
             placed[role] = instance
         free = [spare for spare in free if spare["instance"] not in chosen]
     return placed
+
+
+# A spare flip-flop whose reset pin is reached by a via stack from Metal5 or above cannot leave that net
+# in metal alone: the stack stays with the held layers and its lower vias with it, over the pin.
+def held_resets(layout, routing, spares, size):
+    held = set()
+    for spare in spares:
+        if not fits(spare["role"], "dff") or spare["state"] != "free":
+            continue
+        x, y = layout.place(spare["instance"])
+        net = layout.pin_net(spare["instance"], "RESET_B")
+        for statement in metal_route.statements(metal_route.net_parts(routing.nets[net])[2]):
+            for px, py in re.findall(r"\(\s*(\d+)\s+(\d+)[^)]*\)\s+(?:Via4|TopVia)", statement):
+                if x <= int(px) / 1000.0 <= x + size[0] and y <= int(py) / 1000.0 <= y + size[1]:
+                    held.add(spare["instance"])
+    return held
 
 
 # Copies of a net behind non-inverting buffers, nearest first in the buffer chain.
@@ -579,9 +595,10 @@ def plan(arguments):
 
     # bin_done is tapped at its register or, past the reach, at the first buffered copy within it
     routing = metal_route.Design(arguments.start)
+    held = held_resets(layout, routing, spares, FLIP_FLOP_SIZE_UM)
     for tap in [nets["bin_done"]] + buffered_copies(layout, nets["bin_done"]):
         nets["bin_done"] = tap
-        placed = place_spares(layout, spares, nets, in_place)
+        placed = place_spares(layout, spares, nets, in_place, held)
         if within_reach(layout, routing, tap, placed["bin_done repeater"], arguments.reach):
             break
     else:
