@@ -191,6 +191,11 @@ set HOLD_SLACK_MARGIN 0.1
 # Metal2 keeps less in reserve than at the partition: about 410 nets must cross
 # each SRAM row in the channels, and the router closed this die on fewer tracks
 set GLOBAL_ROUTING_ADJUSTMENT {Metal2 0.55 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Sign-off's antenna check read this SRAM address input at a ratio of 268 on a Metal2 run of 270 um
+# beside its column, where the router's own check reads under the limit, so it gets a diode before
+# routing.
+set ANTENNA_PINS {{u_core.gen_background\[2\].u_ram.u_macro/A_ADDR[3]}}
+set PIN_DIODE sg13g2_antennanp
 
 # final
 set FILL_CELLS {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -5,6 +5,9 @@ set_routing_layers -signal $MIN_ROUTING_LAYER-$MAX_ROUTING_LAYER
 if {$PARTITION_MASTER ne ""} {
   source $::env(FLOW_DIR)/lib/partition_diodes.tcl
 }
+if {[info exists ANTENNA_PINS]} {
+  source $::env(FLOW_DIR)/lib/pin_diodes.tcl
+}
 foreach {layer adjustment} $GLOBAL_ROUTING_ADJUSTMENT {
   set_global_routing_layer_adjustment $layer $adjustment
 }
