@@ -13,8 +13,8 @@ METAL_THREADS ?= 4
 
 # The hash of the late change's DEF of the release that the revision is made on, with that release's
 # name for the messages. A revision on another release renews both.
-METAL_BASE_RELEASE := 1.1
-METAL_BASE_SHA256 := e48877502b99dd295515d9c10f7d64f0274af197908c0b59397fc6e08abd0e79
+METAL_BASE_RELEASE := 1.3
+METAL_BASE_SHA256 := c23ffe3b56807dbffc6d1ed46321b9f13fbd15a01abafbf110c75700ee8dacb8
 METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 METAL_SCRIPTS := scripts/metal_route.py scripts/spare_list.py $(FLOW_DIR)/chip/metal.tcl $(FLOW_DIR)/chip/metal_final.tcl \
   $(FLOW_DIR)/chip/setup.tcl
@@ -170,7 +170,7 @@ METAL_PLAN_TEST := $(BUILD_DIR)/metal/plan_test
 .PHONY: test-metal-plan
 test-metal-plan:
 	@rm -rf $(METAL_PLAN_TEST)
-	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) renamed open split upper full equal far
+	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) near renamed open split upper full equal far
 	@$(PYTHON) scripts/spare_list.py $(METAL_PLAN_TEST)/good.def --lef $(SPARE_LEF) --out $(METAL_PLAN_TEST)/spares.csv \
 	  > $(METAL_PLAN_TEST)/spares.log 2>&1 || { cat $(METAL_PLAN_TEST)/spares.log; echo "test-metal-plan: no spare list"; exit 1; }
 	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/good.def --liberty $(METAL_LIBERTY) \
@@ -179,6 +179,12 @@ test-metal-plan:
 	@head -n 1 $(METAL_PLAN_TEST)/good.log
 	@diff $(METAL_PLAN_TEST)/expected.csv $(METAL_PLAN_TEST)/good.csv \
 	  || { echo "test-metal-plan: the good case gave another plan"; exit 1; }
+	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/near.def --liberty $(METAL_LIBERTY) \
+	  --spares $(METAL_PLAN_TEST)/spares.csv --out $(METAL_PLAN_TEST)/near.csv > $(METAL_PLAN_TEST)/near.log 2>&1 \
+	  || { cat $(METAL_PLAN_TEST)/near.log; echo "test-metal-plan: the case near failed"; exit 1; }
+	@grep -v 'threshold compare' $(METAL_PLAN_TEST)/expected.csv | diff - $(METAL_PLAN_TEST)/near.csv \
+	  || { echo "test-metal-plan: with the compare beside exceeded, the plan still has its repeater"; exit 1; }
+	@echo "near: the compare's repeater is left out"
 	@for case in renamed open split upper full equal far; do \
 	  case $$case in \
 	    renamed) expected='^FAIL metal plan: register u_core.u_registers.command_read: 0 found';; \

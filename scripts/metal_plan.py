@@ -15,6 +15,8 @@ EVENT_BITS = 7
 SAME_UM = 1.0
 PIN_ALLOWANCE_UM = 10.0
 FLIP_FLOP_SIZE_UM = (16.8, 3.78)
+# a 4x repeater pays on the compare's drive-1 net only past this much wire; nearer, it adds its own delay
+COMPARE_REPEATER_UM = 100.0
 
 # The revision's cells and pins. A net written @name is found in the layout by query, the others are new.
 CHANGE = [
@@ -508,11 +510,13 @@ def sources(layout, group, nets, in_place, spares):
     return found
 
 
-def place_spares(layout, spares, nets, in_place, held=frozenset()):
+def place_spares(layout, spares, nets, in_place, held=frozenset(), left_out=frozenset()):
     free = [spare for spare in spares if spare["state"] == "free" and spare["instance"] not in held]
     by_name = {spare["instance"]: spare for spare in spares}
     placed = {}
     for group, rule in PLACEMENT:
+        if {item.split(":")[0] for item in group} & left_out:
+            continue
         roles = [item.split(":")[0] for item in group]
         what = ", ".join(roles)
         if rule.startswith("with "):
@@ -596,9 +600,12 @@ def plan(arguments):
     # bin_done is tapped at its register or, past the reach, at the first buffered copy within it
     routing = metal_route.Design(arguments.start)
     held = held_resets(layout, routing, spares, FLIP_FLOP_SIZE_UM)
+    left_out = set()
+    if metal_route.wire_length(routing.nets[nets["compare"]], None) <= COMPARE_REPEATER_UM:
+        left_out = {"compare gate", "compare repeater"}
     for tap in [nets["bin_done"]] + buffered_copies(layout, nets["bin_done"]):
         nets["bin_done"] = tap
-        placed = place_spares(layout, spares, nets, in_place, held)
+        placed = place_spares(layout, spares, nets, in_place, held, left_out)
         if within_reach(layout, routing, tap, placed["bin_done repeater"], arguments.reach):
             break
     else:
@@ -619,6 +626,8 @@ def plan(arguments):
 
     rows = []
     for role, function, _ in CHANGE:
+        if role in left_out:
+            continue
         instance = placed.get(role) or in_place[role]
         for pin, net in pins(role):
             if net.startswith("@"):

@@ -89,6 +89,7 @@ class Case:
     def __init__(self):
         self.components = {}
         self.nets = {}
+        self.routes = {}
 
     def cell(self, name, master, x, y, **pins):
         self.components[name] = [master, x, y]
@@ -121,8 +122,9 @@ class Case:
             out.write(f"END PINS\nNETS {len(self.nets)} ;\n")
             for net, pins in self.nets.items():
                 ports = [("PIN", net)] if net in PORTS else []
+                route = f"\n      + ROUTED {self.routes[net]}" if net in self.routes else ""
                 out.write(f"    - {net} " + " ".join(f"( {name} {pin} )" for name, pin in ports + pins) +
-                          " + USE SIGNAL ;\n")
+                          f" + USE SIGNAL{route} ;\n")
             out.write("END NETS\nEND DESIGN\n")
 
 
@@ -191,6 +193,7 @@ def good():
     bin_done = case.register(NOTCH + "bin_done", "$_DFF_PN0_", 760, 640, RESET_B="dp_rst_n")
     exceeded = case.register(NOTCH + "exceeded", "$_DFFE_PN0P_", 760, 430, RESET_B="dp_rst_n", D="compare")
     case.cell("compare_gate", "sg13g2_o21ai_1", 760, 230, A1="threshold", A2=exceeded, B1=bin_done, Y="compare")
+    case.routes["compare"] = "Metal2 ( 760000 230000 ) ( * 430000 )"
 
     for island, (x0, y0) in ISLANDS.items():
         for role, master, dx, dy in ISLAND:
@@ -219,6 +222,8 @@ def bad(change):
         case.move("decode_3_gate", "B", "address_1_far")
     elif change == "upper":
         case.move("decode_2_gate", "B", "decode_upper_source")
+    elif change == "near":
+        del case.routes["compare"]
     elif change == "far":
         case.components[escaped(NOTCH + "bin_done") + "$_DFF_PN0_"][1:3] = [3000.0, 3000.0]
     elif change == "full":
