@@ -183,7 +183,9 @@ column. Each branch is a chain of large buffers every 500 um along the channels 
 south edge, north in the channel between the partition and the first SRAM column, then east into its band)
 to a tap at the middle of its region's sinks, and an ordinary clock tree is built below each tap. Delay at
 the start of the early branches brings every region's mean arrival to the latest one, first on estimated
-wires and again on the extracted ones. The partition's registers count with the arrival at its pin plus
+wires and again on the extracted ones. On estimated wires the near regions read 0.8 to 0.9 ns earlier than
+once routed and the far ones only 0.5 to 0.66 ns, so the tree stage balances to 0.35 ns short of the
+latest region and the routed stage brings the regions together. The partition's registers count with the arrival at its pin plus
 their own tree, which its timing views give. The test inputs of the clock muxes have a branch of their
 own. Insertion from the pad stays within 3.5 ns and the skew within 0.6 ns over all ``core_clk`` sinks of
 both levels, measured flat.
@@ -196,13 +198,18 @@ which hangs on the trunk net nearest below it. Five bands keep each tap's tree t
 200 um of the tap, which the tree builder covers in three levels of clusters of 8 (the fanout limit). At
 500 um a trunk buffer drives about 0.1 pF with a transition near 0.05 ns and 0.13 to 0.17 ns a stage at
 the slow corner, so the far band, 1.8 mm from the pin, is reached through four trunk buffers. The tree
-builder's own root buffer behind each tap only adds a stage, so the tap takes over its loads. Delay cells
+builder's own root buffer behind each tap only adds a stage, so the tap takes over its loads. The
+builder's buffers are 8x at most, since it takes the largest of its list for most cells, and its leaves
+(cells that drive only clock pins) are then set to 4x. Synthesis gives one clock gate to about six
+registers, 826 gates for 184 enables. Gates that share an enable are merged within each band, which
+leaves 80, each at the centre of its registers with its subtree built below it, so that a gate's clock
+pin, which toggles every cycle, is paid once per enable and band. Delay cells
 and trim buffers (2x, 4x and 8x) go in front of the early bands' taps until each band's mean arrival is
 within 50 ps of the latest. On estimated wires the far band reads up to 0.2 ns later than on extracted
-ones, so the tree is balanced only to within 0.2 ns and the routed stage adds the rest. The aim is an
-insertion below 1.64 ns at the slow corner and a band-to-band spread of the mean within 0.05 ns. Routed,
-the partition's registers are clocked 1.315 to 1.482 ns after its pin at the slow corner (0.523 to 0.597
-ns at the fast one), and the band means lie within 36 ps (run record 14).
+ones, so the tree is balanced only to within 0.2 ns and the routed stage adds the rest. The merged gates'
+subtrees add a level, so the partition's insertion is above the 1.64 ns of release 1.0. Routed, its
+registers are clocked 1.556 to 1.787 ns after its pin at the slow corner, and the band means lie within
+67 ps (run record 19). The chip's flat insertion and skew bound it, not the partition's own figure.
 
 ``adc_clk`` and ``spi_clk`` are asynchronous to the core. Every crossing is a two-flop synchronizer or a held
 word qualified by one, bounded by a maximum delay of at most 8.5 ns. The ADC FIFO's Gray pointers cross
@@ -213,6 +220,34 @@ At 12.5 MHz the turnaround byte lasts 640 ns, or 75 core cycles, against about 6
 
 The divided clocks are related to ``core_clk``, and crossings into them are timed as single-cycle paths. In
 shift mode ``test_mode`` selects ``clk`` for every domain.
+
+Power
+-----
+
+Power is sign-off's figure at the workload, at the typical corner (1.2 V, 25 C), with the activity of
+the chip bench's workload run. Each chip must draw at most 64.9 mW and the partition at most 33.6 mW,
+the figures of release 1.0. More than a third of the chip is fixed by the design: the 24 output pads at
+the board's loads (11.8 mW), the registers' clock pins and the spare flip-flops, which stay on the clock
+so that a metal-only change can use them. The clock trees are what the implementation sets, so they are
+built for power within the timing floors. Setup keeps at least +0.10 ns on both levels, hold at least
++0.05 ns at every corner of every chip, the insertion from the ``clk`` pad cell at most 3.40 ns and the
+flat skew at most 0.50 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Power at the workload
+     - Clock network
+     - Source
+   * - partition
+     - 27.67 mW
+     - 80 gates, band trees of 8x buffers with 4x leaves
+     - run record 19
+   * - chip
+     - 60.92 mW, the partition's run included
+     - branches of 16x buffers to a tap in each region
+     - run record 19
 
 Resets
 ------

@@ -1,19 +1,19 @@
 name,figure,value
 chip,bench_adc_sample_cycles,6
 chip,bench_spin_rpm,3100
-chip,cell_area_um2,480215
+chip,cell_area_um2,479473
 chip,core_area_um2,4.94813e+06
 chip,die_area_um2,9.16273e+06
 chip,excepted_endpoints,294
 chip,exceptions,20
-chip,hold_slack_ns,0.094631
+chip,hold_slack_ns,0.082802
 chip,max_delays_ns,17
 chip,period_ns,8.5106
-chip,power_mw,69.0846
-chip,setup_slack_ns,0.381752
-chip,synth_cells,15346
+chip,power_mw,60.9181
+chip,setup_slack_ns,0.777732
+chip,synth_cells,15250
 chip,timed_endpoints,12183
-chip,wire_length_um,2.59621e+06
+chip,wire_length_um,2.63866e+06
 eco,bench_adc_sample_cycles,6
 eco,bench_spin_rpm,3100
 eco,cell_area_um2,487910

@@ -143,7 +143,7 @@ stage = "layout"
 reason = "scan flops and chains are added in the layout, and functional mode holds scan_en low"
 
 # The revision's own targets. No cell is added, removed, resized or moved. The stage's net list
-# (build/metal/chip/nets.csv) names the 49 nets whose pins change: 18 new, 27 extended from their kept
+# (build/metal/chip/nets.csv) names the 46 nets whose pins change: 17 new, 25 extended from their kept
 # wiring, 1 joined to its kept wiring on the held layers, 2 cut back to their kept pins and 1 tie net left
 # without loads. No other net may be rerouted.
 [[goal]]
@@ -164,7 +164,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 49
+max = 46
 
 # Review M1: a read leg of the new bits decoded from the address alone answers frontend frames at 0x42
 # and 0x43. The bench's alarm case must fail on it.
