@@ -351,3 +351,22 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - as run 17
      - as run 17
      - as run 17
+   * - 19
+     - frontend
+     - release 1.3 closure (gates merged, 8x tree with 4x leaves), SIGNOFF PASS, 27.67 mW
+     - +0.807
+     - 0
+     - +0.100
+     - none over free tracks
+     - 0
+     - 515,155
+   * - 19
+     - chip
+     - release 1.3 closure (balance 0.35 ns short, setup repair +0.3 ns, one pin diode), SIGNOFF PASS,
+       60.92 mW
+     - +0.778
+     - 0
+     - +0.083
+     - none over free tracks
+     - 0
+     - 479,470

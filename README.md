@@ -12,13 +12,23 @@ out of the learned background) was built as an ECO on the signed-off chip. Relea
 revision: both levels carry islands of spare cells for later fixes in metal alone, and the partition's
 clock tree is built from the floorplan like the top's. Release 1.2 adds a threshold alarm (`STATUS[7]`
 `THRESHOLD_HIT`, `IRQ_ENABLE[7]`) to the late change's chip as a metal-only revision, built from 20 of
-those spare cells, with only Metal1 to Metal4 and Via1 to Via3 changed.
+those spare cells, with only Metal1 to Metal4 and Via1 to Via3 changed. Release 1.3 recovers the power that
+release 1.1 added, by implementation alone: the partition's clock gates are merged by enable within each
+band and its tree is built from smaller buffers, and the top balances its regions short of the latest.
 
 <img src="doc/images/metal_layout.png" width="400" alt="routed layout of the metal revision of the chip">
 
 The picture is the routed chip of the metal revision (`make metal-picture`, `build/metal/chip/final.png`),
 from the build of run record 16 at commit `e18da12`; the release run of release 1.2 (run record 17, commit
 `1ad75a9`) drew the same file byte for byte. At this scale it looks as the late change's chip does.
+
+**Release 1.3, in progress.** The closure runs with `--record` on one build (run record 19) gave
+SIGNOFF PASS for the `frontend` (28 checks, goals 3 of 3) at 27.67 mW and the `chip` (30 checks, goals 7
+of 7) at 60.92 mW, against 33.6 and 64.9 mW; the late change's and the revision's closure runs, their own
+checks and the release run from a fresh clone are still to come. The late change's chip and the
+revision were built by their stages on the new base and passed sign-off's slack check (+0.570 and +0.556
+ns on the threshold compare). The RTL, constraints, outline, pads, macros, pins, spare islands and the
+bench are as released in 1.2; the bench, model and design descriptions are held by the lock check.
 
 **Release 1.2, signed off**, at commit `1ad75a9`. One `make signoff` with `--release` from an empty
 build in a fresh clone at that commit gave SIGNOFF PASS for the `frontend` (28 checks), the `chip` (31),
@@ -79,6 +89,20 @@ the flow's routed clock report of the same build.
 | ECO: cells added, removed, resized or moved | < 3% | | 581 added, 132 removed, 0 resized, 0 moved: 2.61% of 1.0's 27,283 (2.18%); 2.55% of 1.1's 27,961 | 0, 0, 0, 0 against the ECO; 49 nets rerouted, all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
 | Base against release 1.0 | unchanged | die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
 
+Release 1.3's closure runs so far (run record 19, at commit `d7e73b4`'s layout; the record commits
+follow it):
+
+| Target | Limit or floor | Frontend | Chip | Source |
+|---|---|---|---|---|
+| Power at the workload | 33.6 mW frontend, 64.9 mW each chip | 27.67 mW (35.99) | 60.92 mW (69.08) | sign-off power |
+| Setup, slow corner | at least +0.10 ns | +0.807 ns | +0.778 ns | sign-off slack |
+| Hold, every corner | at least +0.05 ns | +0.100 ns | +0.083 ns | sign-off slack |
+| Insertion from the `clk` pad cell's pad pin | at most 3.40 ns | | 3.219 ns slow, 1.448 ns fast | `make check-clock-tree` |
+| Flat skew over all `core_clk` sinks | at most 0.50 ns | | 0.492 ns slow, 0.284 ns fast | `make check-clock-tree` |
+| Static IR drop | 1% frontend, 2% chip | 0.43% | 0.54% | sign-off ir |
+| DC electromigration | technology limits | 45.4% of the limit | 47.1% of the limit | `make check-em` |
+| Late change's threshold compare | at least +0.004 ns, aim +0.05 | | +0.570 ns on the late change's chip, +0.556 ns on the revision (slack check only) | sign-off slack |
+
 The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
 `clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
 from the package pin adds the time that the board's driver, as the constraints give it, takes to charge
@@ -126,8 +150,16 @@ Open:
   0.135 ns.
 - The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
   moves nets with unchanged pins near them (run record 11, Rerouted nets).
-- The partition's tree costs 2.1 mW more clock power than release 1.0's single tree, and the spares 0.9 mW.
-  The top gained no insertion from the faster partition (run record 14, The chip).
+- Release 1.3: the late change's and the revision's closure runs with `--record`, their own checks, and
+  the release run from a fresh clone with `make handoff`. Both chips passed sign-off's slack check on
+  the new base, nothing more.
+- The flat skew of the release 1.3 chip keeps 8 ps of its 0.50 ns floor, and the partition's band means
+  lie 67 ps apart, past the 50 ps that release 1.1 aimed at (run record 19).
+- The chip's antenna pin diode is named in the chip's setup for one SRAM address input, found by
+  sign-off's antenna check, which reads that net above the limit where the router's own check does not.
+- The metal plan's rules for bin_done's copy, for flip-flops under held via stacks and for the compare's
+  repeater are each seen on one chip; the hand-made test covers their stops and the repeater's choice, not
+  the taking of a buffered copy.
 - The three channels under partial placement blockages and the west channel hold no spare island; a
   register there can be up to about 300 um from one.
 - The kit's antenna deck, made stricter for diodes at the partition's edge, found no marker on the frozen
@@ -142,10 +174,12 @@ Open:
 | `make flow` | both levels from RTL to GDS, with pictures and the floorplan checks (spare cells included) |
 | `make signoff` | everything from a clean checkout to GDS, the late change's ECO and the metal revision included, then the whole sign-off of the frontend, the chip, the ECO and the revision, and the project's own checks on the three chips; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make eco-own-checks` | the project's own checks on the ECO's layout |
-| `make metal-layout metal-gds metal-picture` | the metal revision on the late change's routed layout, once the late change's DEF hashes as release 1.1's: net plan, rewired spares, the changed nets routed on Metal1 to Metal4, fill on those layers, GDS and picture |
+| `make metal-layout metal-gds metal-picture` | the metal revision on the late change's routed layout, once the late change's DEF hashes as the base's (release 1.3): net plan found by query, rewired spares, the changed nets routed on Metal1 to Metal4, fill on those layers, GDS and picture |
 | `make metal-function`, `metal-equiv`, `metal-own-checks`, `metal-workload-compare` | the revision's sign-off function checks, the proof of its routed netlist against the revised RTL, the own checks on its layout, and its workload against the late change's RTL by the digest of the output pins |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, reports and pad list of the frozen levels, of the late change's chip and of its metal revision in `build/handoff/`, with each SDC read alone and compared with sign-off, the pad list with the integration notes, the spare lists, the revision's change list, and its masks compared with the late change's GDS |
-| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets`, `test-check-floorplan`, `test-spare-list`, `test-base-compare`, `test-metal-route`, `test-metal-changes`, `test-mask-compare`, `test-metal-workload-compare` | the hand-off's, the ECO's, the floorplan check's, the base comparison's and the metal revision's own checks on bad inputs, each of which must fail |
+| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets`, `test-check-floorplan`, `test-spare-list`, `test-base-compare`, `test-metal-route`, `test-metal-plan`, `test-power-breakdown`, `test-metal-changes`, `test-mask-compare`, `test-metal-workload-compare` | the hand-off's, the ECO's, the floorplan check's, the base comparison's and the metal revision's own checks on bad inputs, each of which must fail |
+| `make power-breakdown` | sign-off's workload power of each configuration split by group (clock tree by region above and below the gates, gates, registers, spares, repair buffers, logic, pads, the partition) into `build/power/` |
+| `make power-estimate POWER_LEVEL=L POWER_STAGE=S` | the flow's power estimate of a stage's database with a sign-off run's workload activity |
 | `make base-compare BASE_BUILD=DIR` | die, fixed components and pins of each final layout against those of an older release's build in DIR |
 | `make own-checks` | the project's own checks: flat timing, clock tree, utilization, scan flush, four-state run, encoder latency, electromigration |
 
