@@ -311,3 +311,21 @@ The breakdown after
 The partition gives the whole gain, 8.3 mW: 2.98 mW from its gates and 5.27 mW from its trees. The top's
 tree stays within 0.15 mW of release 1.2, and its setup repair with 0.3 ns in hand cost 0.04 mW of
 logic.
+
+The late change's closure
+-------------------------
+
+The late change's run (``signoff run signoff/eco.toml --record`` on the same build) failed one check of
+32: ``clocks``, with a clock slew of 220 ps against 150 ps at seven of the 33 new registers
+(``u_core.u_registers.threshold[9]`` the worst). Every other check passed, the goals 10 of 10 among them:
+power 61.16 mW, setup +0.570 ns (the threshold compare), hold +0.083 ns, 2.20% of instances changed, none
+moved or resized. The rows it wrote to the sign-off record were not kept.
+
+The stage places its new registers at the mean of the pins that they join, and the legaliser moves 147
+cells over 12 rows for want of room beside the register file (``threshold[11]`` by 323 um). The clock pin
+of ``threshold[9]`` then sits on a leaf of the south-west region 700 um away
+(``clknet_leaf_0_clock_tap_south_west_net``), whose wire gives the slew. Release 1.2's stage met the
+same kind of move (195 cells, up to 380 um) and one register on a leaf 700 um away, within the limit.
+The stage is kept as it is, so the base must give the new registers room or nearer leaves; the setup
+repair with 0.3 ns in hand, which adds cells in the register file, is the first suspect. The revision's
+closure waits for a late-change chip that passes.

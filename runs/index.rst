@@ -370,3 +370,13 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 479,470
+   * - 19
+     - eco
+     - release 1.3 closure on run 19's chip: SIGNOFF FAIL on clock slew at 7 new registers (220 ps
+       against 150), every other check passed, 61.16 mW
+     - +0.570
+     - 0
+     - +0.083
+     - none over free tracks
+     - 0
+     - 484,770

@@ -24,10 +24,11 @@ from the build of run record 16 at commit `e18da12`; the release run of release 
 
 **Release 1.3, in progress.** The closure runs with `--record` on one build (run record 19) gave
 SIGNOFF PASS for the `frontend` (28 checks, goals 3 of 3) at 27.67 mW and the `chip` (30 checks, goals 7
-of 7) at 60.92 mW, against 33.6 and 64.9 mW; the late change's and the revision's closure runs, their own
-checks and the release run from a fresh clone are still to come. The late change's chip and the
-revision were built by their stages on the new base and passed sign-off's slack check (+0.570 and +0.556
-ns on the threshold compare). The RTL, constraints, outline, pads, macros, pins, spare islands and the
+of 7) at 60.92 mW, against 33.6 and 64.9 mW. The late change's chip, made by its unchanged stage on the new
+base, failed one check of 32: the clock slew at seven of its new registers (220 ps against 150), which the
+legaliser placed up to 323 um from their start; its power was 61.16 mW and its threshold compare +0.570
+ns. The revision, made by its stage from a plan found by query, passed sign-off's slack check (+0.556
+ns) and waits for a late-change chip that passes. The release run from a fresh clone is still to come. The RTL, constraints, outline, pads, macros, pins, spare islands and the
 bench are as released in 1.2; the bench, model and design descriptions are held by the lock check.
 
 **Release 1.2, signed off**, at commit `1ad75a9`. One `make signoff` with `--release` from an empty
@@ -102,6 +103,7 @@ follow it):
 | Static IR drop | 1% frontend, 2% chip | 0.43% | 0.54% | sign-off ir |
 | DC electromigration | technology limits | 45.4% of the limit | 47.1% of the limit | `make check-em` |
 | Late change's threshold compare | at least +0.004 ns, aim +0.05 | | +0.570 ns on the late change's chip, +0.556 ns on the revision (slack check only) | sign-off slack |
+| Late change's chip | SIGNOFF PASS, under 2.8% | | FAIL on clock slew at 7 new registers (220 ps against 150); 61.16 mW, 2.20%, none moved or resized | sign-off, `eco` |
 
 The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
 `clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
@@ -150,9 +152,10 @@ Open:
   0.135 ns.
 - The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
   moves nets with unchanged pins near them (run record 11, Rerouted nets).
-- Release 1.3: the late change's and the revision's closure runs with `--record`, their own checks, and
-  the release run from a fresh clone with `make handoff`. Both chips passed sign-off's slack check on
-  the new base, nothing more.
+- Release 1.3: the late change's chip fails sign-off's clock slew at seven new registers on the new base
+  (run record 19, The late change's closure); the base must give them room or nearer leaves. Then the
+  late change's and the revision's closure runs with `--record`, their own checks, and the release run
+  from a fresh clone with `make handoff`.
 - The flat skew of the release 1.3 chip keeps 8 ps of its 0.50 ns floor, and the partition's band means
   lie 67 ps apart, past the 50 ps that release 1.1 aimed at (run record 19).
 - The chip's antenna pin diode is named in the chip's setup for one SRAM address input, found by
