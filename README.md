@@ -50,7 +50,7 @@ limits are unchanged.
 **Release 1.0**, signed off at commit `6395721` in the same way, is run record 13; it had no spare cells
 and one default clock tree in the partition.
 
-`signoff/pending` is empty.
+`signoff/pending` holds one row: the late change's clock slew on the release 1.3 base (`eco:clocks:slew/*`).
 
 ## Targets and results
 
