@@ -421,21 +421,23 @@ proc nearest_net {here candidates {clock_pin 0}} {
   return $best
 }
 
+# Every pin with a choice leaves the first net that the patch named before any
+# pin chooses. A pin still on that net counted there as a load and as a near
+# pin, so the last pins to choose followed the new cells that had not chosen yet
+# onto the first net, however far its own pins lay: two threshold registers
+# took the first clock leaf named, 700 um away, on every base so far.
+set open_choices {}
 foreach choice $choices {
   lassign $choice iterm candidates
   if {[llength $candidates] == 1} {
     continue
   }
-  # the pin leaves its first net before the choice, or it would count as its own nearest pin
-  set here [pin_point $iterm]
-  set first [$iterm getNet]
+  lappend open_choices [list $iterm $candidates [pin_point $iterm]]
   $iterm disconnect
-  set best [nearest_net $here $candidates [expr {[[$iterm getMTerm] getName] eq "CLK"}]]
-  $iterm connect $first
-  if {$best ne $first} {
-    $iterm disconnect
-    $iterm connect $best
-  }
+}
+foreach choice $open_choices {
+  lassign $choice iterm candidates here
+  $iterm connect [nearest_net $here $candidates [expr {[[$iterm getMTerm] getName] eq "CLK"}]]
 }
 
 # The clock and reset pins of new flip-flops go on the nearest leaf of their
