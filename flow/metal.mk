@@ -14,7 +14,7 @@ METAL_THREADS ?= 4
 # The hash of the late change's DEF of the release that the revision is made on, with that release's
 # name for the messages. A revision on another release renews both.
 METAL_BASE_RELEASE := 1.3
-METAL_BASE_SHA256 := c23ffe3b56807dbffc6d1ed46321b9f13fbd15a01abafbf110c75700ee8dacb8
+METAL_BASE_SHA256 := 9524474ab15bd9cb6d2d3ccfe2c909b15ac018d8165f472f0d22e883205c4cb2
 METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 METAL_SCRIPTS := scripts/metal_route.py scripts/spare_list.py $(FLOW_DIR)/chip/metal.tcl $(FLOW_DIR)/chip/metal_final.tcl \
   $(FLOW_DIR)/chip/setup.tcl
