@@ -425,7 +425,7 @@ proc nearest_net {here candidates {clock_pin 0}} {
 # pin chooses. A pin still on that net counted there as a load and as a near
 # pin, so the last pins to choose followed the new cells that had not chosen yet
 # onto the first net, however far its own pins lay: two threshold registers
-# took the first clock leaf named, 700 um away, on every base so far.
+# took the first clock leaf named, 700 to 800 um away, on the bases of releases 1.1 and 1.3.
 set open_choices {}
 foreach choice $choices {
   lassign $choice iterm candidates
