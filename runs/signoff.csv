@@ -16,20 +16,20 @@ chip,timed_endpoints,12183
 chip,wire_length_um,2.63866e+06
 eco,bench_adc_sample_cycles,6
 eco,bench_spin_rpm,3100
-eco,cell_area_um2,487910
+eco,cell_area_um2,484485
 eco,core_area_um2,4.94813e+06
 eco,die_area_um2,9.16273e+06
-eco,eco_changed_percent,2.61335
+eco,eco_changed_percent,2.08921
 eco,excepted_endpoints,294
 eco,exceptions,20
-eco,hold_slack_ns,0.094702
+eco,hold_slack_ns,0.082802
 eco,max_delays_ns,17
 eco,period_ns,8.5106
-eco,power_mw,69.3393
-eco,setup_slack_ns,0.004296
-eco,synth_cells,15569
+eco,power_mw,61.1366
+eco,setup_slack_ns,0.51385
+eco,synth_cells,15598
 eco,timed_endpoints,12282
-eco,wire_length_um,2.69676e+06
+eco,wire_length_um,2.70781e+06
 frontend,cell_area_um2,515155
 frontend,core_area_um2,813541
 frontend,die_area_um2,839058
