@@ -44,16 +44,16 @@ frontend,timed_endpoints,16594
 frontend,wire_length_um,934703
 metal,bench_adc_sample_cycles,6
 metal,bench_spin_rpm,3100
-metal,cell_area_um2,487910
+metal,cell_area_um2,484485
 metal,core_area_um2,4.94813e+06
 metal,die_area_um2,9.16273e+06
 metal,excepted_endpoints,294
 metal,exceptions,20
-metal,hold_slack_ns,0.094702
+metal,hold_slack_ns,0.082803
 metal,max_delays_ns,17
 metal,period_ns,8.5106
-metal,power_mw,69.3406
-metal,setup_slack_ns,0.134843
-metal,synth_cells,15533
+metal,power_mw,61.1399
+metal,setup_slack_ns,0.499721
+metal,synth_cells,15553
 metal,timed_endpoints,12284
-metal,wire_length_um,2.70179e+06
+metal,wire_length_um,2.71238e+06
