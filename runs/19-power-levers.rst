@@ -329,3 +329,90 @@ same kind of move (195 cells, up to 380 um) and one register on a leaf 700 um aw
 The stage is kept as it is, so the base must give the new registers room or nearer leaves; the setup
 repair with 0.3 ns in hand, which adds cells in the register file, is the first suspect. The revision's
 closure waits for a late-change chip that passes.
+
+The late change's stage
+-----------------------
+
+The seven registers were not short of leaves. On the new base, 28 of the 32 register leaves within 400
+um of the register file had room (113 free pins), and the stage's rule of the nearest leaf with room
+would have found one within about 120 um. Its log and the patch show why it did not. The patch names
+every leaf of the clock for each new register's clock pin, and the stage first connects each pin to the
+first leaf named, ``clknet_leaf_0_clock_tap_south_west_net`` (five registers by the clock pad), and then
+lets the pins choose in turn, each leaving that leaf just before its own choice. The pins that had not
+chosen yet still hung on the first leaf, close to the register file: they counted there as loads and as
+the nearest pins. Once only two were left, that leaf had room, and its nearest pin was the other
+threshold register, so ``threshold[8]`` and ``threshold[9]``, the last two in the patch, took it. The
+second pass, which moves a pin to the nearest leaf of the same region tree, found the same leaf for the
+same reason. Legalisation then moved the other five along the same rows, and their leaves gave the rest
+of the seven slews over 150 ps.
+
+The fault is the stage's, not the base's. Release 1.2's late-change chip (release 1.1's layout) has the
+same two registers on the first leaf named there, ``clknet_leaf_0_clock_tap_band_3_a_net``, 700 to 800
+um from its buffer, within the slew limit by chance; run record 14 did not see it. No base lever would
+remove it: any base whose first-named leaf has room sends the last registers to it.
+
+The stage now takes every pin with a choice off the first net named before any pin chooses (commit
+``5d3065c``). The patches and every other rule of the stage are unchanged. On the same base (K4) the
+stage changed 2.02% of instances (449 added, 121 removed, none resized or moved; 2.13% before), every
+new register sits within 123 um of its leaf's buffer, and sign-off's clock slew is at most 67 ps
+(``u_core.u_registers.threshold[5]``). The threshold compare reads +0.514 ns, against +0.570 ns with the
+old choice; the 56 ps were not traced to a cell or wire.
+
+Closure of the late change
+--------------------------
+
+The late change's closure run (``signoff run signoff/eco.toml --record`` on the same build, commit
+``de0b08c``) gave SIGNOFF PASS with 31 checks and the goals 10 of 10, and ``make eco-own-checks``
+passed 7 of 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 17)
+     - Release 1.3 closure
+     - Floor or target
+   * - Power
+     - 69.34 mW
+     - 61.14 mW
+     - at most 64.9 mW
+   * - Setup (the threshold compare into ``u_core.u_notch.exceeded``)
+     - +0.004 ns
+     - +0.514 ns
+     - at least +0.004 ns, aim +0.05 ns
+   * - Hold
+     - +0.095 ns
+     - +0.083 ns
+     - at least +0.05 ns
+   * - Instances changed (sign-off's count)
+     - 2.61%
+     - 2.09%
+     - under 2.8%
+   * - Cells resized or moved
+     - 0
+     - 0
+     - 0
+   * - Insertion from the ``clk`` pad cell, slow / fast
+     - 3.325 / 1.496 ns
+     - 3.220 / 1.448 ns
+     - at most 3.40 ns
+   * - Flat skew, slow / fast
+     - 0.335 / 0.203 ns
+     - 0.493 / 0.285 ns
+     - at most 0.50 ns
+   * - Static IR drop (VDD)
+     - 0.53%
+     - 0.54%
+     - 2%
+   * - Electromigration, chip / frontend, of the limit
+     - 47.2% / 55.0%
+     - 47.1% / 45.4%
+     - 100%
+   * - Worst clock slew
+     -
+     - 67 ps
+     - 150 ps
+
+The flat skew keeps 7 ps of its floor, as the frozen chip's keeps 8. ``make power-breakdown
+POWER_RUNS=eco`` puts 10.62 mW on the top's registers (10.45 in the frozen chip), 0.68 mW on the spare
+flip-flops as before, and 0.0002 mW on the late change's logic at the workload.
