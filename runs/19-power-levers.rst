@@ -416,3 +416,70 @@ passed 7 of 7:
 The flat skew keeps 7 ps of its floor, as the frozen chip's keeps 8. ``make power-breakdown
 POWER_RUNS=eco`` puts 10.62 mW on the top's registers (10.45 in the frozen chip), 0.68 mW on the spare
 flip-flops as before, and 0.0002 mW on the late change's logic at the workload.
+
+Closure of the revision
+-----------------------
+
+The revision's stage, unchanged, found its plan on the new late-change chip (the start hash renewed to
+that chip's DEF, ``9524474a``): 19 spares and 46 nets (17 new, 29 changed), the same counts as on K4's
+late-change chip. Its closure run (``signoff run signoff/metal.toml --record``, commit
+``e9cdb56`` with the same build) gave SIGNOFF PASS with 32 checks and the goals 11 of 11, the planted
+faults of reviews M1 and M2 failing the bench, and ``make metal-own-checks`` passed 7 of 7:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.2 (run 17)
+     - Release 1.3 closure
+     - Floor or target
+   * - Power
+     - 69.34 mW
+     - 61.14 mW
+     - at most 64.9 mW, aim 62 mW
+   * - Threshold compare into ``u_core.u_notch.exceeded``
+     - +0.135 ns
+     - +0.500 ns
+     - at least +0.05 ns
+   * - Hold
+     - +0.095 ns
+     - +0.083 ns
+     - at least +0.05 ns
+   * - Cells added, removed, resized or moved
+     - 0
+     - 0
+     - 0
+   * - Nets rerouted
+     - 49
+     - 46
+     - the plan's count
+   * - Insertion from the ``clk`` pad cell, slow / fast
+     - 3.325 / 1.496 ns
+     - 3.220 / 1.448 ns
+     - at most 3.40 ns
+   * - Flat skew, slow / fast
+     - 0.335 / 0.203 ns
+     - 0.493 / 0.285 ns
+     - at most 0.50 ns
+   * - Static IR drop (VDD)
+     - 0.53%
+     - 0.54%
+     - 2%
+   * - Electromigration, chip, of the limit
+     - 47.2%
+     - 47.1%
+     - 100%
+
+The revision's layers held: sign-off's frozen check found its base layers, clock tree, ports, pins and
+every shape on Via4 and above those of the late change's chip. The threshold compare reads 14 ps less
+than on the late change's chip (+0.500 against +0.514 ns). The two paths have the same cells; the launch
+clock reaches ``u_core.u_notch.output_shift_bin[0]`` 12 ps later, nearly all of it in
+``clock_branch_band_2_b_3`` (0.194 against 0.182 ns), whose input net is not among the revision's
+changed nets, so the likeliest cause is a new wire beside that branch; it was not traced. In release 1.2
+the revision raised the compare from +0.004 to +0.135 ns through a spare buffer, and its plan asked that
+no revision take margin from that path. This one takes 14 ps of +0.514 ns and keeps ten times the aim of
++0.05 ns.
+
+``make power-breakdown POWER_RUNS=metal`` gives the revision 3 uW more than the late change's chip, in
+its clock (9.562 against 9.559 mW); sign-off's split of clock, sequential, combinational, macro and pad
+power is otherwise the late change's to within 1 uW.

@@ -380,3 +380,21 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - none over free tracks
      - 0
      - 484,770
+   * - 19
+     - eco
+     - release 1.3 closure with the stage's choice of leaves fixed, SIGNOFF PASS, 61.14 mW, 2.09%
+     - +0.514
+     - 0
+     - +0.083
+     - none over free tracks
+     - 0
+     - 484,485
+   * - 19
+     - metal
+     - release 1.3 closure of the revision on that chip, SIGNOFF PASS, 61.14 mW
+     - +0.500
+     - 0
+     - +0.083
+     - n/a: only the 46 changed nets routed
+     - 0
+     - 484,485

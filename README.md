@@ -23,13 +23,17 @@ from the build of run record 16 at commit `e18da12`; the release run of release 
 `1ad75a9`) drew the same file byte for byte. At this scale it looks as the late change's chip does.
 
 **Release 1.3, in progress.** The closure runs with `--record` on one build (run record 19) gave
-SIGNOFF PASS for the `frontend` (28 checks, goals 3 of 3) at 27.67 mW and the `chip` (30 checks, goals 7
-of 7) at 60.92 mW, against 33.6 and 64.9 mW. The late change's chip, made by its unchanged stage on the new
-base, failed one check of 32: the clock slew at seven of its new registers (220 ps against 150), which the
-legaliser placed up to 323 um from their start; its power was 61.16 mW and its threshold compare +0.570
-ns. The revision, made by its stage from a plan found by query, passed sign-off's slack check (+0.556
-ns) and waits for a late-change chip that passes. The release run from a fresh clone is still to come. The RTL, constraints, outline, pads, macros, pins, spare islands and the
-bench are as released in 1.2; the bench, model and design descriptions are held by the lock check.
+SIGNOFF PASS for all four configurations: the `frontend` (28 checks, goals 3 of 3) at 27.67 mW against
+33.6, the `chip` (30 checks, goals 7 of 7) at 60.92 mW, the late change's `eco` (31 checks, goals 10 of
+10) at 61.14 mW and its metal revision `metal` (32 checks, goals 11 of 11) at 61.14 mW, each chip against
+64.9 mW and the revision against its aim of 62. The own checks passed 7 of 7 on each chip. The late
+change's first closure run on the new base had failed the clock slew at seven new registers; the cause
+was the stage's choice of clock leaves, which sent the last two registers of the patch to the first leaf
+that the patch names, 700 um away, as it had on release 1.1's chip (run record 19, The late change's
+stage). That choice is fixed; the patches and every other rule of the stage are as released. The
+release run from a fresh clone and `make handoff` are still to come. The RTL, constraints, outline,
+pads, macros, pins, spare islands and the bench are as released in 1.2; the bench, model and design
+descriptions are held by the lock check.
 
 **Release 1.2, signed off**, at commit `1ad75a9`. One `make signoff` with `--release` from an empty
 build in a fresh clone at that commit gave SIGNOFF PASS for the `frontend` (28 checks), the `chip` (31),
@@ -50,7 +54,7 @@ limits are unchanged.
 **Release 1.0**, signed off at commit `6395721` in the same way, is run record 13; it had no spare cells
 and one default clock tree in the partition.
 
-`signoff/pending` holds one row: the late change's clock slew on the release 1.3 base (`eco:clocks:slew/*`).
+`signoff/pending` is empty.
 
 ## Targets and results
 
@@ -90,20 +94,21 @@ the flow's routed clock report of the same build.
 | ECO: cells added, removed, resized or moved | < 3% | | 581 added, 132 removed, 0 resized, 0 moved: 2.61% of 1.0's 27,283 (2.18%); 2.55% of 1.1's 27,961 | 0, 0, 0, 0 against the ECO; 49 nets rerouted, all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
 | Base against release 1.0 | unchanged | die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
 
-Release 1.3's closure runs so far (run record 19, at commit `d7e73b4`'s layout; the record commits
-follow it):
+Release 1.3's closure runs (run record 19; the frontend's and the chip's at commit `d7e73b4`'s layout,
+the late change's at `de0b08c` and the revision's at `e9cdb56`, all on one build; the record commits
+follow each run):
 
-| Target | Limit or floor | Frontend | Chip | Source |
-|---|---|---|---|---|
-| Power at the workload | 33.6 mW frontend, 64.9 mW each chip | 27.67 mW (35.99) | 60.92 mW (69.08) | sign-off power |
-| Setup, slow corner | at least +0.10 ns | +0.807 ns | +0.778 ns | sign-off slack |
-| Hold, every corner | at least +0.05 ns | +0.100 ns | +0.083 ns | sign-off slack |
-| Insertion from the `clk` pad cell's pad pin | at most 3.40 ns | | 3.219 ns slow, 1.448 ns fast | `make check-clock-tree` |
-| Flat skew over all `core_clk` sinks | at most 0.50 ns | | 0.492 ns slow, 0.284 ns fast | `make check-clock-tree` |
-| Static IR drop | 1% frontend, 2% chip | 0.43% | 0.54% | sign-off ir |
-| DC electromigration | technology limits | 45.4% of the limit | 47.1% of the limit | `make check-em` |
-| Late change's threshold compare | at least +0.004 ns, aim +0.05 | | +0.570 ns on the late change's chip, +0.556 ns on the revision (slack check only) | sign-off slack |
-| Late change's chip | SIGNOFF PASS, under 2.8% | | FAIL on clock slew at 7 new registers (220 ps against 150); 61.16 mW, 2.20%, none moved or resized | sign-off, `eco` |
+| Target | Limit or floor | Frontend | Chip | ECO | Metal revision | Source |
+|---|---|---|---|---|---|---|
+| Sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks) | PASS (31 checks) | PASS (32 checks) | `signoff run --record` |
+| Power at the workload | 33.6 mW frontend, 64.9 mW each chip, aim 62 mW on the revision | 27.67 mW (35.99) | 60.92 mW (69.08) | 61.14 mW (69.34) | 61.14 mW (69.34) | sign-off power |
+| Setup, slow corner | at least +0.10 ns; the ECO at least +0.004 ns, aim +0.05 | +0.807 ns | +0.778 ns | +0.514 ns (threshold compare) | +0.500 ns (threshold compare) | sign-off slack |
+| Hold, every corner | at least +0.05 ns | +0.100 ns | +0.083 ns | +0.083 ns | +0.083 ns | sign-off slack |
+| Insertion from the `clk` pad cell's pad pin | at most 3.40 ns | | 3.219 ns slow, 1.448 ns fast | 3.220 ns slow, 1.448 ns fast | 3.220 ns slow, 1.448 ns fast | `make check-clock-tree` |
+| Flat skew over all `core_clk` sinks | at most 0.50 ns | | 0.492 ns slow, 0.284 ns fast | 0.493 ns slow, 0.285 ns fast | 0.493 ns slow, 0.285 ns fast | `make check-clock-tree` |
+| Static IR drop | 1% frontend, 2% chip | 0.43% | 0.54% | 0.54% | 0.54% | sign-off ir |
+| DC electromigration | technology limits | 45.4% of the limit | 47.1% of the limit | 47.1% of the limit | 47.1% of the limit | `make check-em` |
+| ECO share, cells resized or moved | under 2.8%, none | | | 2.09%, none | no cell added, removed, resized or moved; 46 nets rerouted | sign-off goals |
 
 The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
 `clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
@@ -152,11 +157,9 @@ Open:
   0.135 ns.
 - The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
   moves nets with unchanged pins near them (run record 11, Rerouted nets).
-- Release 1.3: the late change's chip fails sign-off's clock slew at seven new registers on the new base
-  (run record 19, The late change's closure); the base must give them room or nearer leaves. Then the
-  late change's and the revision's closure runs with `--record`, their own checks, and the release run
-  from a fresh clone with `make handoff`.
-- The flat skew of the release 1.3 chip keeps 8 ps of its 0.50 ns floor, and the partition's band means
+- Release 1.3: the release run from a fresh clone with `make handoff`, and the run record with the
+  before-and-after table against release 1.2.
+- The flat skew of the release 1.3 chip keeps 8 ps of its 0.50 ns floor (the late change's chip 7 ps), and the partition's band means
   lie 67 ps apart, past the 50 ps that release 1.1 aimed at (run record 19).
 - The chip's antenna pin diode is named in the chip's setup for one SRAM address input, found by
   sign-off's antenna check, which reads that net above the limit where the router's own check does not.
