@@ -248,6 +248,14 @@ flat skew at most 0.50 ns.
      - 60.92 mW, the partition's run included
      - branches of 16x buffers to a tap in each region
      - run record 19
+   * - late change's chip
+     - 61.14 mW, the partition's run included
+     - the chip's tree; each new register on the nearest leaf with room
+     - run record 19
+   * - metal revision
+     - 61.14 mW, the partition's run included
+     - the late change's tree, unchanged
+     - run record 19
 
 Resets
 ------
