@@ -474,11 +474,15 @@ The revision's layers held: sign-off's frozen check found its base layers, clock
 every shape on Via4 and above those of the late change's chip. The threshold compare reads 14 ps less
 than on the late change's chip (+0.500 against +0.514 ns). The two paths have the same cells; the launch
 clock reaches ``u_core.u_notch.output_shift_bin[0]`` 12 ps later, nearly all of it in
-``clock_branch_band_2_b_3`` (0.194 against 0.182 ns), whose input net is not among the revision's
-changed nets, so the likeliest cause is a new wire beside that branch; it was not traced. In release 1.2
-the revision raised the compare from +0.004 to +0.135 ns through a spare buffer, and its plan asked that
-no revision take margin from that path. This one takes 14 ps of +0.514 ns and keeps ten times the aim of
-+0.05 ns.
+``clock_branch_band_2_b_3`` (0.194 against 0.182 ns). Its input net, ``clock_branch_band_2_b_2_net``,
+is not among the revision's changed nets, but sign-off's slow-corner extraction gives it 94.0 fF against
+83.0 fF on the late change's chip: 15.2 fF of it is coupling to the revision's new net ``metal_event``
+(the event repeater's output, which runs from island ``spare_c5_r4`` to the ``STATUS[7]`` next-state gate
+in island ``spare_c2_r2``), less 4 fF of ground capacitance on the same wire. In release 1.2 the revision
+raised the compare from +0.004 to +0.135 ns through a spare buffer, and its plan asked that no revision
+take margin from that path. This one takes 14 ps of +0.514 ns and keeps ten times the aim of +0.05 ns;
+the stage routes its nets beside held wires at the layers' own spacing and has no rule that keeps them
+off a clock branch.
 
 ``make power-breakdown POWER_RUNS=metal`` gives the revision 3 uW more than the late change's chip, in
 its clock (9.562 against 9.559 mW); sign-off's split of clock, sequential, combinational, macro and pad

@@ -160,10 +160,11 @@ Open:
 - Release 1.3: the release run from a fresh clone with `make handoff`, and the run record with the
   before-and-after table against release 1.2.
 - On the release 1.3 base the metal revision takes 14 ps from the late change's threshold compare
-  (+0.514 to +0.500 ns): its launch clock arrives 12 ps later through a branch buffer whose net the
-  revision does not change, likely a new wire beside it; not traced (run record 19, Closure of the
-  revision). Release 1.2's plan asked that no revision take margin from that path; the floor of +0.05 ns
-  holds.
+  (+0.514 to +0.500 ns): its new net `metal_event` runs beside the clock branch net
+  `clock_branch_band_2_b_2_net` and adds 15 fF of coupling to it, so the compare's launch clock arrives
+  12 ps later (run record 19, Closure of the revision). Release 1.2's plan asked that no revision take
+  margin from that path; the floor of +0.05 ns holds, and the stage has no rule that keeps its nets off a
+  clock branch.
 - The flat skew of the release 1.3 chip keeps 8 ps of its 0.50 ns floor (the late change's chip 7 ps), and the partition's band means
   lie 67 ps apart, past the 50 ps that release 1.1 aimed at (run record 19).
 - The chip's antenna pin diode is named in the chip's setup for one SRAM address input, found by
