@@ -238,7 +238,7 @@ K4) gave SIGNOFF PASS with 30 checks and the goals 7 of 7, and the own checks pa
      - 100%
    * - Cell area, frontend / chip
      - 561,018 / 480,215 um2
-     - 515,155 / 479,470 um2
+     - 515,155 / 479,473 um2
      -
    * - Utilization, start / final
      - 53.1% / 57.4%

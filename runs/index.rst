@@ -369,7 +369,7 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - +0.083
      - none over free tracks
      - 0
-     - 479,470
+     - 479,473
    * - 19
      - eco
      - release 1.3 closure on run 19's chip: SIGNOFF FAIL on clock slew at 7 new registers (220 ps
@@ -392,6 +392,42 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
    * - 19
      - metal
      - release 1.3 closure of the revision on that chip, SIGNOFF PASS, 61.14 mW
+     - +0.500
+     - 0
+     - +0.083
+     - n/a: only the 46 changed nets routed
+     - 0
+     - 484,485
+   * - 20
+     - frontend
+     - release 1.3 sign-off from a clean checkout at ``6d0ff92``, SIGNOFF PASS
+     - +0.807
+     - 0
+     - +0.100
+     - none over free tracks
+     - 0
+     - 515,155
+   * - 20
+     - chip
+     - release 1.3 sign-off from a clean checkout at ``6d0ff92``, SIGNOFF PASS
+     - +0.778
+     - 0
+     - +0.083
+     - none over free tracks
+     - 0
+     - 479,473
+   * - 20
+     - eco
+     - release 1.3 sign-off from a clean checkout at ``6d0ff92``, SIGNOFF PASS
+     - +0.514
+     - 0
+     - +0.083
+     - none over free tracks
+     - 0
+     - 484,485
+   * - 20
+     - metal
+     - release 1.3 sign-off from a clean checkout at ``6d0ff92``, SIGNOFF PASS
      - +0.500
      - 0
      - +0.083

@@ -18,24 +18,25 @@ band and its tree is built from smaller buffers, and the top balances its region
 
 <img src="doc/images/metal_layout.png" width="400" alt="routed layout of the metal revision of the chip">
 
-The picture is the routed chip of the metal revision (`make metal-picture`, `build/metal/chip/final.png`),
-from the build of run record 16 at commit `e18da12`; the release run of release 1.2 (run record 17, commit
-`1ad75a9`) drew the same file byte for byte. At this scale it looks as the late change's chip does.
+The picture is the routed chip of the metal revision of release 1.3 (`make metal-picture`,
+`build/metal/chip/final.png`), from the release run of run record 20 at commit `6d0ff92`; the closure
+build of run record 19 drew the same file byte for byte. At this scale it looks as the late change's
+chip does.
 
-**Release 1.3, in progress.** The closure runs with `--record` on one build (run record 19) gave
-SIGNOFF PASS for all four configurations: the `frontend` (28 checks, goals 3 of 3) at 27.67 mW against
-33.6, the `chip` (30 checks, goals 7 of 7) at 60.92 mW, the late change's `eco` (31 checks, goals 10 of
-10) at 61.14 mW and its metal revision `metal` (32 checks, goals 11 of 11) at 61.14 mW, each chip against
-64.9 mW and the revision against its aim of 62. The own checks passed 7 of 7 on each chip. The late
-change's first closure run on the new base had failed the clock slew at seven new registers; the cause
-was the stage's choice of clock leaves, which sent the last two registers of the patch to the first leaf
-that the patch names, 700 um away, as it had on release 1.1's chip (run record 19, The late change's
-stage). That choice is fixed; the patches and every other rule of the stage are as released. The
-release run from a fresh clone and `make handoff` are still to come. The RTL, constraints, outline,
-pads, macros, pins, spare islands and the bench are as released in 1.2; the bench, model and design
-descriptions are held by the lock check.
+**Release 1.3, signed off**, at commit `6d0ff92`. One `make signoff` with `--release` from an empty
+build in a fresh clone at that commit gave SIGNOFF PASS for the `frontend` (29 checks), the `chip` (31),
+the late change's `eco` (32) and its metal revision `metal` (33), comparing the recorded figures with the
+record of the closure runs (run record 19) and holding the locked bench, model and design descriptions;
+every own check passed on the three chips, and `make handoff` wrote and checked all four folders, the
+revision's mask comparison included (run record 20). The workload power fell from 35.99 to 27.67 mW on
+the partition and from 69.08, 69.34 and 69.34 mW to 60.92, 61.14 and 61.14 mW on the chip, the late
+change's chip and the revision, against targets of 33.6 and 64.9 mW and an aim of 62 mW for the part that
+ships. The RTL, constraints, outline, pads, macro and pin places, spare islands and the bench are as
+released in 1.2. The late change was made again by its stage with one fix to its choice of clock leaves
+(run record 19, The late change's stage), and the alarm again in metal alone from a net plan found by
+query on the new late-change chip: 19 spares, 46 nets, only Metal1 to Metal4 and Via1 to Via3 changed.
 
-**Release 1.2, signed off**, at commit `1ad75a9`. One `make signoff` with `--release` from an empty
+**Release 1.2**, signed off at commit `1ad75a9`. One `make signoff` with `--release` from an empty
 build in a fresh clone at that commit gave SIGNOFF PASS for the `frontend` (28 checks), the `chip` (31),
 the late change's `eco` (32) and its metal revision `metal` (33), comparing the recorded figures with
 the record of the closure runs (run records 14 and 16); every own check passed on the frozen chip, the
@@ -44,7 +45,7 @@ revision's mask comparison included (run record 17). The frontend's, the chip's 
 DEFs hash as in release 1.1. The revision uses 20 spare cells and no new cell, and only Metal1 to Metal4
 and Via1 to Via3 differ from the late change's chip.
 
-**Release 1.1, signed off**, at commit `136454c`. One `make signoff` with `--release` from an empty
+**Release 1.1**, signed off at commit `136454c`. One `make signoff` with `--release` from an empty
 build at that commit gave SIGNOFF PASS for the `frontend`, the `chip` and the late change's `eco`
 configuration, comparing every figure with the record that the closure run wrote (run record 14), every
 own check passed on the frozen chip and on the ECO's chip, and `make handoff` wrote and checked the
@@ -58,57 +59,41 @@ and one default clock tree in the partition.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.2 at commit `1ad75a9` (run record 17), whose
-frozen and ECO layouts are those of release 1.1 byte for byte (run records 14 and 15, the former reading
-the figures against release 1.0), and whose revision is that of its closure run (run record 16); release
-1.0's figure follows in parentheses where it differs. The partition's insertion and band means come from
-the flow's routed clock report of the same build.
+Every figure comes from the release run of release 1.3 at commit `6d0ff92` (run record 20), whose
+layouts are those of the closure runs of run record 19 byte for byte; release 1.2's figure (run record
+17) follows in parentheses where it differs. The partition's insertion and band means come from the
+flow's routed clock report (run records 17 and 19).
 
 | Target | Limit | Frozen design | ECO | Metal revision | Source |
 |---|---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (28 checks); chip PASS (31 checks) | eco PASS (32 checks) | metal PASS (33 checks) | `signoff --release` |
-| Setup, slow corner, 5% OCV, 250 ps | slack >= 0 | frontend +0.522 ns (+0.735); chip +0.382 ns (+0.234) | +0.004 ns (+0.127) | +0.135 ns | sign-off slack |
-| Hold, every corner | slack >= 0 | frontend +0.106 ns (+0.038); chip +0.095 ns (+0.115) | +0.095 ns (+0.117) | +0.095 ns | sign-off slack |
-| Flat timing over both levels, both modes | slack >= 0 | setup +0.382 ns, hold +0.095 ns | setup +0.004 ns, hold +0.095 ns | setup +0.135 ns, hold +0.095 ns | `make check-flat-timing` |
-| Clock insertion from the `clk` pad cell's pad pin | <= 3.5 ns | 3.312 ns slow (3.233), 1.495 ns fast | 3.325 ns slow, 1.496 ns fast | 3.325 ns slow, 1.496 ns fast | `make check-clock-tree` |
-| Clock insertion from the package pin `clk` | | 3.464 ns slow (3.385), 1.557 ns fast | 3.477 ns slow, 1.558 ns fast | 3.477 ns slow, 1.558 ns fast | `make check-clock-tree` (`clock_insertion_from_port_ns`) |
-| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns | 0.323 ns slow (0.300), 0.202 ns fast | 0.335 ns slow, 0.203 ns fast | 0.335 ns slow, 0.203 ns fast | `make check-clock-tree` |
-| Partition's own insertion, slow corner | below 1.64 ns | 1.315 to 1.482 ns (1.640 to 1.781) | frontend unchanged | frontend unchanged | flow's routed clock report |
-| Partition's band means | within 0.05 ns | 1.390 to 1.426 ns (36 ps) | frontend unchanged | frontend unchanged | flow's routed clock report |
-| Spare cells | about 250 um pitch, under 0.5% of the core | 83 islands, 1,079 cells, 2.1% of instances, 0.39% of the chip's core | the same 871 at the top, all free | 20 of the top's 871 used, the rest free | floorplan check, `spares.csv` |
-| Encoder edge to angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 36.0 ns with the pad | 36.0 ns with the pad | 36.0 ns with the pad | tracker unit bench, `make check-encoder-latency` |
+| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (29 checks; 28); chip PASS (31 checks) | eco PASS (32 checks) | metal PASS (33 checks) | `signoff --release` |
+| Power at the workload | 33.6 mW frontend, 64.9 mW each chip; aim 62 mW on the revision | frontend 27.67 mW (35.99); chip 60.92 mW (69.08) | 61.14 mW (69.34) | 61.14 mW (69.34) | sign-off power |
+| Setup, slow corner, 5% OCV, 250 ps | slack >= 0; +0.10 ns floor on the frozen design, +0.004 ns on the ECO, +0.05 ns on the revision's threshold compare | frontend +0.807 ns (+0.522); chip +0.778 ns (+0.382) | +0.514 ns (+0.004) | +0.500 ns (+0.135) | sign-off slack |
+| Hold, every corner | slack >= 0; +0.05 ns floor | frontend +0.100 ns (+0.106); chip +0.083 ns (+0.095) | +0.083 ns (+0.095) | +0.083 ns (+0.095) | sign-off slack |
+| Flat timing over both levels, both modes | slack >= 0 | setup +0.778 ns, hold +0.083 ns | setup +0.514 ns, hold +0.083 ns | setup +0.500 ns, hold +0.083 ns | `make check-flat-timing` |
+| Clock insertion from the `clk` pad cell's pad pin | <= 3.5 ns; 3.40 ns floor | 3.219 ns slow (3.312), 1.448 ns fast (1.495) | 3.220 ns slow (3.325), 1.448 ns fast (1.496) | 3.220 ns slow (3.325), 1.448 ns fast (1.496) | `make check-clock-tree` |
+| Clock insertion from the package pin `clk` | | 3.371 ns slow (3.464), 1.510 ns fast (1.557) | 3.372 ns slow (3.477), 1.511 ns fast (1.558) | 3.372 ns slow (3.477), 1.511 ns fast (1.558) | `make check-clock-tree` (`clock_insertion_from_port_ns`) |
+| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns; 0.50 ns floor | 0.492 ns slow (0.323), 0.284 ns fast (0.202) | 0.493 ns slow (0.335), 0.285 ns fast (0.203) | 0.493 ns slow (0.335), 0.285 ns fast (0.203) | `make check-clock-tree` |
+| Partition's own insertion, slow corner | below 1.64 ns (aim of release 1.1) | 1.556 to 1.787 ns (1.315 to 1.482): missed | frontend unchanged | frontend unchanged | flow's routed clock report |
+| Partition's band means | within 0.05 ns (aim of release 1.1) | 67 ps apart (36 ps): missed | frontend unchanged | frontend unchanged | flow's routed clock report, run record 19 |
+| Spare cells | about 250 um pitch, under 0.5% of the core | 83 islands, 1,079 cells, 0.39% of the chip's core, all free | the same 871 at the top, all free | 19 of the top's 871 used (20), the rest free | floorplan check, `spares.csv` |
+| Encoder edge to angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 36.0 ns with the pad | 36.2 ns with the pad (36.0) | 36.2 ns with the pad (36.0) | tracker unit bench, `make check-encoder-latency` |
 | Core cycles per ADC sample pair | <= 6 | 6 | 6 | 6 | chip bench, workload run |
 | Spin rate tracked | >= 3,000 rpm | 3,100 rpm | 3,100 rpm | 3,100 rpm | chip bench, workload run |
 | Die | 3,027 um square | 9,162,729 um2 | 9,162,729 um2 | 9,162,729 um2 | sign-off goal |
-| Starting utilization | 53% | 53.1% (53.47% with the spares; 57.4% after the tree and repair) | unchanged outline | unchanged outline, 57.6% after the tree and repair | `make check-utilization` |
-| Static IR drop | 2% chip, 1% frontend | chip 0.53%, frontend 0.59% | chip 0.53% | chip 0.53% | sign-off ir |
-| DC electromigration | technology limits | worst 47.2% (chip), 55.0% (frontend) of the limit | worst 47.2% (chip) of the limit | worst 47.2% (chip) of the limit | `make check-em` |
-| Standard cells (estimate 31,000) | 1.5 x limits | 33,703 at synthesis (18,357 frontend, 15,346 chip) | 15,569 chip (patched synthesis) | 15,533 chip (revised synthesis); layout cells unchanged | sign-off size |
+| Starting utilization | 53% | 53.1%; 56.5% after the tree and repair (57.4%) | unchanged outline, 56.6% after the tree and repair (57.6%) | unchanged outline, 56.6% after the tree and repair (57.6%) | `make check-utilization` |
+| Static IR drop | 2% chip, 1% frontend | chip 0.54% (0.53), frontend 0.43% (0.59) | chip 0.54% (0.53) | chip 0.54% (0.53) | sign-off ir |
+| DC electromigration | technology limits | worst 47.1% (47.2) of the limit on the chip, 45.4% (55.0) on the frontend | worst 47.1% (47.2) on the chip | worst 47.1% (47.2) on the chip | `make check-em` |
+| Standard cells (estimate 31,000) | 1.5 x limits | 33,607 at synthesis (18,357 frontend, 15,250 chip; 15,346) | 15,598 chip (patched synthesis; 15,569) | 15,553 chip (revised synthesis; 15,533); layout cells unchanged | sign-off size |
 | SRAMs | 12 | 12 | 12 | 12 | |
 | DRC and LVS | clean, no waiver | frontend and chip clean | clean | clean | sign-off drc, lvs |
 | Scan | 2 chains, within 10% | 4,594 and 4,593 flip-flops (166 spares among them), flush passes | 4,611 and 4,609; flush passes | 4,611 and 4,609, with the two spare flip-flops in use; flush passes | `make check-scan-shift` |
 | Outputs known after reset, four states | none unknown | 0 on RTL and netlists | 0 on the patched RTL and netlist | 0 on the revised RTL and netlist | `make check-four-state` |
 | Coverage | 90% lines and branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | 96.8% / 95.0% (with the threshold run) | 96.8% / 95.0% (with the alarm run) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | 27 / 18 | 27 / 18 | sign-off mutants |
-| Power at the workload | | chip 69.1 mW (64.9), frontend 36.0 mW (33.6) | 69.3 mW | 69.34 mW | sign-off power |
-| ECO: cells added, removed, resized or moved | < 3% | | 581 added, 132 removed, 0 resized, 0 moved: 2.61% of 1.0's 27,283 (2.18%); 2.55% of 1.1's 27,961 | 0, 0, 0, 0 against the ECO; 49 nets rerouted, all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
-| Base against release 1.0 | unchanged | die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
-
-Release 1.3's closure runs (run record 19; the frontend's and the chip's at commit `d7e73b4`'s layout,
-the late change's at `de0b08c` and the revision's at `e9cdb56`, all on one build; the record commits
-follow each run):
-
-| Target | Limit or floor | Frontend | Chip | ECO | Metal revision | Source |
-|---|---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS | PASS (28 checks) | PASS (30 checks) | PASS (31 checks) | PASS (32 checks) | `signoff run --record` |
-| Power at the workload | 33.6 mW frontend, 64.9 mW each chip, aim 62 mW on the revision | 27.67 mW (35.99) | 60.92 mW (69.08) | 61.14 mW (69.34) | 61.14 mW (69.34) | sign-off power |
-| Setup, slow corner | at least +0.10 ns; the ECO at least +0.004 ns, aim +0.05 | +0.807 ns | +0.778 ns | +0.514 ns (threshold compare) | +0.500 ns (threshold compare) | sign-off slack |
-| Hold, every corner | at least +0.05 ns | +0.100 ns | +0.083 ns | +0.083 ns | +0.083 ns | sign-off slack |
-| Insertion from the `clk` pad cell's pad pin | at most 3.40 ns | | 3.219 ns slow, 1.448 ns fast | 3.220 ns slow, 1.448 ns fast | 3.220 ns slow, 1.448 ns fast | `make check-clock-tree` |
-| Flat skew over all `core_clk` sinks | at most 0.50 ns | | 0.492 ns slow, 0.284 ns fast | 0.493 ns slow, 0.285 ns fast | 0.493 ns slow, 0.285 ns fast | `make check-clock-tree` |
-| Static IR drop | 1% frontend, 2% chip | 0.43% | 0.54% | 0.54% | 0.54% | sign-off ir |
-| DC electromigration | technology limits | 45.4% of the limit | 47.1% of the limit | 47.1% of the limit | 47.1% of the limit | `make check-em` |
-| ECO share, cells resized or moved | under 2.8%, none | | | 2.09%, none | no cell added, removed, resized or moved; 46 nets rerouted | sign-off goals |
+| ECO: cells added, removed, resized or moved | < 3%; under 2.8% in release 1.3 | | 449 added, 121 removed, 0 resized, 0 moved: 2.09% by sign-off's count (2.61%) | 0, 0, 0, 0 against the ECO; 46 nets rerouted (49), all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
+| Masks changed by the revision | Metal1 to Metal4, Via1 to Via3 | | | Metal1 to Metal4 and Via1 to Via3; 47 of 57 layers equal | hand-off mask comparison |
+| Base against release 1.0 | unchanged | not run on release 1.3; in release 1.2 die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
 
 The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
 `clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
@@ -147,26 +132,34 @@ Closed:
   (`make metal-workload-compare`).
 - Release 1.2 (run record 17), with the worst setup and hold path of each level, mode and corner by
   name (`scripts/worst_paths.py`).
+- The power breakdown by group from sign-off's per-instance table (`make power-breakdown`, run record
+  18), and release 1.3's levers with their estimates, sign-off figures and costs, the dropped ones
+  included (run record 19).
+- Release 1.3 (run record 20): the partition's clock gates merged by enable within each band and its
+  tree of 8x buffers with 4x leaves, the top balanced short of the latest, the late change made again
+  with its choice of clock leaves fixed, the alarm made again from a net plan found by query, and every
+  power target met on the partition and the three chips, with the worst paths and the before-and-after
+  table against release 1.2.
 
 Open:
 
 - Five chip mutants and two frontend mutants survive. Each is argued in `tb/surviving_mutants.rst`, and the
   ECO's two in `tb/threshold_mutants.rst` (in `eco/tb.patch`).
-- The late change's chip of release 1.1 keeps its setup margin of 4 ps on the threshold compare into
-  `u_core.u_notch.exceeded` (0.127 ns in release 1.0); the metal revision of release 1.2 raises it to
-  0.135 ns.
+- The threshold compare into `u_core.u_notch.exceeded` holds +0.514 ns on the late change's chip of
+  release 1.3 and +0.500 ns on its revision (4 ps and 0.135 ns in release 1.2).
 - The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
   moves nets with unchanged pins near them (run record 11, Rerouted nets).
-- Release 1.3: the release run from a fresh clone with `make handoff`, and the run record with the
-  before-and-after table against release 1.2.
 - On the release 1.3 base the metal revision takes 14 ps from the late change's threshold compare
   (+0.514 to +0.500 ns): its new net `metal_event` runs beside the clock branch net
   `clock_branch_band_2_b_2_net` and adds 15 fF of coupling to it, so the compare's launch clock arrives
   12 ps later (run record 19, Closure of the revision). Release 1.2's plan asked that no revision take
   margin from that path; the floor of +0.05 ns holds, and the stage has no rule that keeps its nets off a
   clock branch.
-- The flat skew of the release 1.3 chip keeps 8 ps of its 0.50 ns floor (the late change's chip 7 ps), and the partition's band means
-  lie 67 ps apart, past the 50 ps that release 1.1 aimed at (run record 19).
+- The flat skew of the release 1.3 chip keeps 8 ps of its 0.50 ns floor (the late change's chip and the
+  revision 7 ps). The partition's insertion rose to 1.556 to 1.787 ns and its band means lie 67 ps apart,
+  past release 1.1's aims of 1.64 ns and 50 ps (run record 19); the chip's floors hold.
+- Datapath downsizing, a lever of release 1.3's plan, was not tried: the tree levers met every power
+  target (run record 19, Levers not taken).
 - The chip's antenna pin diode is named in the chip's setup for one SRAM address input, found by
   sign-off's antenna check, which reads that net above the limit where the router's own check does not.
 - The metal plan's rules for bin_done's copy, for flip-flops under held via stacks and for the compare's
