@@ -291,9 +291,10 @@ clock tree and every shape on Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopM
 made of 19 spare cells in five islands, rewired in Metal1 to Metal4 and Via1 to Via3: two spare flip-flops
 hold the two bits, and gates of the register file's three islands form the clear, the enable load, the read
 legs and the interrupt term. Two islands in the notch form the event from ``bin_done`` and ``exceeded``
-and drive it to the register file through their 4x buffers. One more spare 4x buffer, in a sixth island, drives the notch's
-``exceeded`` register from its threshold compare, which raises that path's setup slack (Metal revision in
-the run records). The masks that differ from the late change's chip are listed in the hand-off's
+and drive it to the register file through their 4x buffers. In release 1.2 one more spare 4x buffer, in
+a sixth island, drove the notch's ``exceeded`` register from its threshold compare to raise that path's
+setup slack. On the release 1.3 chip the compare's gate sits beside ``exceeded``, so no buffer is added
+there, and the path holds +0.500 ns at the slow corner (run records 19 and 20). The masks that differ from the late change's chip are listed in the hand-off's
 ``metal/chip/masks.csv``, found by comparing the two GDS files layer by layer.
 
 Firmware tells the revision apart by writing ``IRQ_ENABLE`` with bit 7 set and reading it back: only the
