@@ -254,7 +254,8 @@ follow in the same form.
        leaves, are kept out of recovery. The late change's stage runs on every candidate base before a
        lever is accepted, and its chip has floors of its own (share under 2.8%, setup not below +0.004 ns,
        aim +0.05 ns).
-     - the late change's stage on each candidate base (run record 19); sign-off of ``eco`` with its goals
+     - the late change's stage on each candidate base (run record 19); sign-off of ``eco`` with its goals,
+       in the closure and release runs (run records 19 and 20)
    * - W2
      - The alarm's stage stopped unless the late change's DEF hashed as release 1.1's, and its change list
        named generated nets (``net5764``, ``_01769_``, ``eco_24503`` and others). On a new base each name
@@ -264,7 +265,8 @@ follow in the same form.
      - The alarm's net plan is derived by query on the late change's chip, by function. The start hash and
        the goal on rerouted nets are renewed with the base, and the faults of M1 and M2 run again.
      - the plan's query on release 1.2's late-change chip, which must reproduce that release's table
-       exactly, and its stop on a chip without a needed net; sign-off faults of ``metal``
+       exactly, and its stop on a chip without a needed net; sign-off faults of ``metal`` in the release
+       run (run record 20)
    * - W3
      - Gates on the root of their subtrees, balanced above the gates, is the tree that run record 04
        rejected: 615 delay buffers above the gates toggled every cycle and flat skew reached 0.66 ns. Gates
@@ -289,4 +291,5 @@ follow in the same form.
      - medium
      - The power goal holds on each of the three chips, the revision included, and the breakdown is given
        for all of them.
-     - goals on ``power_mw`` in the sign-off configurations of ``chip``, ``eco`` and ``metal``; run record 18
+     - goals on ``power_mw`` in the sign-off configurations of ``chip``, ``eco`` and ``metal``; the
+       breakdowns of run records 18 (before) and 20 (after)
