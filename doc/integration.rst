@@ -186,8 +186,10 @@ register-controlled resets are described in the Interface document (Resets).
 
 1. Release ``rst_n``. ``smp_clk`` and ``out_clk`` start, and the datapath runs with its registers at their
    reset values.
-2. Read ``ID`` (0xECD0_0104 with four tones) to check the SPI link. A frame whose first rising edge of
-   ``spi_sclk`` comes before the core leaves the reset is ignored.
+2. Read ``ID`` (0xECD0_0104 with four tones) to check the SPI link. A frame whose first rising
+   ``spi_sclk`` edge comes before ``rst_n`` rises is ignored, and one whose first edge comes after the core
+   reset is released (the second rising ``clk`` edge after ``rst_n`` rises) is served in full. No frame may
+   begin from 10 ns before ``rst_n`` rises until that edge.
 3. Set ``CONTROL.DP_RESET`` and ``CONTROL.ADC_RESET``, then program the frontend's ``FTW``, ``AMPLITUDE`` and
    ``REFERENCE`` registers and the chip's ``TRACKER`` and ``NOTCH`` fields. The frontend's registers survive
    the datapath reset.

@@ -118,15 +118,17 @@ Resets
 
 While a reset is held, the logic behind it accepts nothing:
 
-* In datapath reset ``dac_d`` is 0, ``out_d`` is 0, every arriving sample is discarded, and bin events
+* In datapath reset ``dac_d`` is 0 from the first rising edge of ``smp_clk`` in the reset, ``out_d`` is 0, every arriving sample is discarded, and bin events
   are ignored. The first ``sample_slot`` after ``DP_RESET`` returns to 0 is slot 0: every NCO starts at
-  phase 0 and the CIC decimation counter at 0. The release also starts a background clear.
+  phase 0 and the CIC decimation counter at 0. Slot 0 takes the pair read in the slot before it, even where
+  that read fell in the reset. The release also starts a background clear.
 * In ADC capture reset no pair enters the FIFO and every slot presents ``sample_valid`` = 0. Empty
   slots are not flagged until a pair has been read after the release. The first word with
   ``adc_frame`` high that is sampled after the reset has been released in the ADC clock domain starts
   the first pair.
-* After the chip reset the register file ignores an SPI frame whose first rising ``spi_sclk`` edge came
-  before the core reset was released. The first frame that starts afterwards is served in full. The SPI
+* A frame whose first rising ``spi_sclk`` edge comes before ``rst_n`` rises is ignored, and one whose first
+  edge comes after the core reset is released (the second rising ``clk`` edge after ``rst_n`` rises) is
+  served in full. No frame may begin from 10 ns before ``rst_n`` rises until that edge. The SPI
   side's request toggles are cleared by the chip reset straight from the pad, while its bit counter and
   frame state are cleared by ``spi_cs_n`` high.
 
@@ -209,7 +211,7 @@ Chip registers
      - ``ADC_TIMING``
      - RW, R
      - 0x0000_0003
-     - [2:0] ``READ_CYCLE`` (0 to 5; 6 and 7 act as 5), [10:8] ``ARRIVAL_CYCLE`` (read only)
+     - [2:0] ``READ_CYCLE`` (0 to 5; 6 and 7 act as 5 and read back as written), [10:8] ``ARRIVAL_CYCLE`` (read only)
    * - 0x05
      - ``TRACKER``
      - RW
@@ -365,9 +367,8 @@ was written.
 Event
    A bin exceeds the threshold as defined under Late change: residual threshold, whatever
    ``NOTCH_ENABLE`` is. The event is the single cycle in which ``bin_done`` is 1 and the notch's register
-   ``exceeded`` is 1. Both are register outputs. ``bin_done`` is 1 for exactly one cycle per bin, two
-   cycles after the bin's last residual with ``NOTCH_ENABLE`` = 0 and one cycle after its last update
-   write with ``NOTCH_ENABLE`` = 1. ``exceeded`` is cleared only at the next bin's admission, which
+   ``exceeded`` is 1. Both are register outputs, and ``bin_done`` is defined under Datapath arithmetic,
+   Notch. ``exceeded`` is cleared only at the next bin's admission, which
    cannot come before the cycle after ``bin_done``, and is set in the cycle after each residual over
    the threshold. At ``bin_done`` it therefore holds the answer of the whole bin, its last residual
    included, in both settings. Because the bit is set at ``bin_done`` and not while the bin's residuals
@@ -400,7 +401,9 @@ Sample slots and the ADC FIFO
    the ADC clock domain: a word with ``adc_frame`` high is coil 0, the next word with ``adc_frame`` low is
    coil 1, and the pair enters an 8-pair FIFO. A word with ``adc_frame`` low that does not follow a coil 0
    word is dropped, and a second word with ``adc_frame`` high replaces the first. A pair arriving
-   at a full FIFO is dropped and sets ``FIFO_OVERFLOW``. In slot cycle ``READ_CYCLE`` the core reads one
+   at a full FIFO is dropped and sets ``FIFO_OVERFLOW``. A pair enters the FIFO, or is dropped at a full
+   FIFO, on the ``adc_dclk`` edge after the one that samples its coil 1 word. A capture reset before that
+   edge discards it with the pair assembly. In slot cycle ``READ_CYCLE`` the core reads one
    pair if the FIFO holds one and presents it at the next ``sample_slot`` with ``sample_valid`` = 1.
    Otherwise that slot has ``sample_valid`` = 0, its sample counts as (0, 0), and ``EMPTY_SLOT`` is set
    once a pair has been read since the last ADC capture or datapath reset. ``ARRIVAL_CYCLE`` is the slot
@@ -469,6 +472,9 @@ Index
      mismatch (else the count of such indexes restarts at 1). At 3 successive mismatches with the same
      d the tracker realigns as at the first index, including the background clear.
 
+   In a cycle with both a step and a qualified index, d is taken from the count after that cycle's step,
+   and an index that loads the count forms that cycle's e from the loaded count.
+
 Bin events
    The bin is angle[31:23] (8 encoder counts). The tracker remembers the last bin that issued an event.
    With ``DIRECTION`` = 0 an event is issued when the bin equals that bin + 1 (mod 512), with
@@ -483,8 +489,10 @@ Resampler
    T after any update in that cycle, so an event in the cycle in which stream 0 arrives takes f = 0 against
    the block that has just begun to arrive. After the next block has arrived in full, each stream gives
    v = sat_32(p + (((y - p) x f) >>> 6)), where p is the stream's value in the block before the event and
-   y its value in the block after it. A bin event that arrives while an earlier one still waits for its
-   block is dropped and sets ``BIN_OVERRUN``.
+   y its value in the block after it. Before the first block after the datapath reset, p is 0 and T is 0.
+   A bin event that arrives while an earlier one still waits for its block is dropped and sets
+   ``BIN_OVERRUN``. An event waits until stream 0 of the next block arrives, and an event in that cycle is
+   taken.
 
 Notch
    For bin b the engine makes two passes over the pairs (t, c) in the order (0, 0), (0, 1), (1, 0), and so
@@ -494,13 +502,16 @@ Notch
    {o(Q, c=1), o(I, c=1), o(Q, c=0), o(I, c=0)}. In the update pass, only with ``NOTCH_ENABLE`` = 1, it
    reads each background word again, forms r in the same way and writes back sat_32(bg + (r >>> k)),
    computed in 33 bits (k = ``UPDATE_SHIFT``). The shifts and ``NOTCH_ENABLE`` are taken once per bin. A
-   background clear writes 0 to every address of every background memory.
+   background clear writes 0 to every address of every background memory. The notch's register
+   ``bin_done`` is 1 for exactly one cycle per bin, two cycles after the bin's last residual with
+   ``NOTCH_ENABLE`` = 0 and one cycle after its last update write with ``NOTCH_ENABLE`` = 1.
 
 Output record
    When ``OUT_ENABLE`` is 1 each finished bin joins a queue of 4 that includes the record being sent; a
    bin that finds it full is dropped and sets ``RECORD_DROP``. Clearing ``OUT_ENABLE`` stops new bins from
    joining, and queued records are still sent. Records follow each other without idle nibbles when the
-   queue holds more than one. The framer reads the bin's four output-grid words and sends one record, nibble
+   queue holds more than one. A bin that finds the queue empty starts its record on ``out_d`` within two
+   ``out_clk`` periods after its ``bin_done``. The framer reads the bin's four output-grid words and sends one record, nibble
    by nibble, most significant first, with ``out_d`` at 0 between records:
 
    .. list-table::
@@ -520,7 +531,7 @@ Output record
         - revolution counter at the bin event
       * - flags
         - 1
-        - [0] ``REF_VALID``, [1] ``NOTCH_ENABLE``, [3:2] 0
+        - [0] ``REF_VALID``, [1] ``NOTCH_ENABLE``, both as taken at the bin's admission, [3:2] 0
       * - payload
         - 16 per tone
         - for each tone from 0, its output-grid word from bit 63 down

@@ -264,11 +264,11 @@ Resets
 on the second edge). Two register bits add domain resets: the datapath reset and the ADC capture reset. The
 frontend's register bank is cleared only by the chip reset, over its own port ``cfg_rst_n``. The SPI domain
 has no synchronized reset, because ``spi_sclk`` runs only inside a frame. Its bit counter and frame state are
-cleared asynchronously while ``spi_cs_n`` is high, the release is timed as recovery against ``spi_clk``, and
-the register file ignores a frame that began before its own reset ended. The request toggles that carry
-a frame to the core are cleared by the chip reset straight from the pad, so that they start from a known
-level; their release is timed as recovery too and is harmless, because ``spi_sclk`` is idle between
-frames. While ``test_mode`` is high, every
+cleared asynchronously while ``spi_cs_n`` is high, and the release is timed as recovery against ``spi_clk``.
+The request toggles that carry a frame to the core are cleared by the chip reset straight from the pad, so
+that they start from a known level; their release is timed as recovery too and is harmless, because no
+frame begins near the release, and a frame that began while ``rst_n`` was low is ignored, so a toggle that
+such a frame changes near the release is never served. While ``test_mode`` is high, every
 asynchronous reset is taken from the ``rst_n`` pad through a mux after its synchronizer or register bit, so
 shift mode holds them inactive by case analysis.
 

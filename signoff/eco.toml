@@ -128,7 +128,7 @@ scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi.request*", "u_core.u_spi.frame_start"]
 modes = ["func"]
-reason = "the SPI toggles take the pad reset directly, since spi_sclk runs only inside a frame and no frame runs while the reset is held"
+reason = "the SPI toggles take the pad reset directly; no frame begins near the release, and a frame that began while rst_n was low is ignored, so a toggle that such a frame changes near the release is never served"
 
 [[crossing]]
 scheme = "reset"
