@@ -128,24 +128,30 @@ All figures hold at the pins, with loads of 8 pF on every data output (``dac_d``
 Liberty limit of 2.1 pF but within their delay tables, which reach 15 pF. A larger board load is not
 covered by the sign-off.
 
-Inputs must change no earlier than the minimum and be settled by the maximum, both counted from the rising
-edge of their clock at its pin:
+Inputs must change no earlier than the minimum and be settled by the maximum, both counted at the pin from
+the edge of their clock on which the sender launches them:
 
 .. list-table::
    :header-rows: 1
 
    * - Inputs
      - Clock
+     - Launch edge
      - Minimum
      - Maximum
    * - ``adc_d[13:0]``, ``adc_frame``
      - ``adc_dclk``
+     - rising
      - 2.0 ns
      - 11.5 ns
    * - ``spi_mosi``, ``spi_cs_n``
      - ``spi_sclk``
+     - falling
      - 0 ns
      - 35.0 ns
+
+The chip samples ``spi_mosi`` on the rising edge after the falling edge that launched it, so at 12.5 MHz a bit that
+settles at the maximum gives the chip 5 ns to the edge that samples it.
 
 Outputs change just after the rising edge of their clock and are sampled by the receiver on the next one.
 The chip leaves the receiver at least the setup time below before that edge, and holds the output until it
