@@ -3,10 +3,12 @@ module ecd_adc_capture
 (
   input  logic                adc_clk,
   input  logic                adc_rst_n,
+  input  logic                adc_chip_rst_n,
   input  logic [ADC_BITS-1:0] adc_d,
   input  logic                adc_frame,
   input  logic                clk,
   input  logic                adc_core_rst_n,
+  input  logic                core_rst_n,
   input  logic                dp_rst_n,
   input  logic [2:0]          slot_cycle,
   input  logic [2:0]          read_cycle,
@@ -87,15 +89,19 @@ module ecd_adc_capture
     if (!adc_rst_n) begin
       write_binary <= '0;
       write_gray <= '0;
+    end else if (write_pair) begin
+      write_binary <= write_binary_next;
+      write_gray <= write_binary_next ^ (write_binary_next >> 1);
+    end
+  end
+
+  // a dropped pair flips the overflow toggle; the toggle, its synchronizer and its edge detector are
+  // cleared by the chip reset alone, so that a capture reset cannot clear a drop still in flight
+  always_ff @(posedge adc_clk or negedge adc_chip_rst_n) begin
+    if (!adc_chip_rst_n) begin
       overflow_toggle <= 1'b0;
-    end else begin
-      if (write_pair) begin
-        write_binary <= write_binary_next;
-        write_gray <= write_binary_next ^ (write_binary_next >> 1);
-      end
-      if (pair_ready & full) begin
-        overflow_toggle <= ~overflow_toggle;
-      end
+    end else if (pair_ready & full) begin
+      overflow_toggle <= ~overflow_toggle;
     end
   end
 
@@ -201,13 +207,13 @@ module ecd_adc_capture
   // overflow events
   ecd_sync u_overflow_sync (
     .clk(clk),
-    .rst_n(adc_core_rst_n),
+    .rst_n(core_rst_n),
     .async_in(overflow_toggle),
     .sync_out(overflow_sync)
   );
 
-  always_ff @(posedge clk or negedge adc_core_rst_n) begin
-    if (!adc_core_rst_n) begin
+  always_ff @(posedge clk or negedge core_rst_n) begin
+    if (!core_rst_n) begin
       overflow_seen <= 1'b0;
       fifo_overflow <= 1'b0;
     end else begin

@@ -12,6 +12,7 @@ module ecd_clock_reset
   output logic       dp_rst_n,
   output logic       adc_clk,
   output logic       adc_rst_n,
+  output logic       adc_chip_rst_n,
   output logic       adc_core_rst_n,
   output logic       spi_clk,
   output logic       smp_div_clk,
@@ -155,6 +156,14 @@ module ecd_clock_reset
     .rst_n(adc_reset_request),
     .test_mode(test_mode),
     .rst_n_out(adc_rst_n)
+  );
+
+  // the chip reset alone in the adc domain, for the overflow toggle, which a capture reset must not clear
+  ecd_reset_sync u_adc_chip_reset_sync (
+    .clk(adc_clk),
+    .rst_n(rst_n),
+    .test_mode(test_mode),
+    .rst_n_out(adc_chip_rst_n)
   );
 
   ecd_reset_sync u_smp_reset_sync (

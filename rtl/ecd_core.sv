@@ -29,6 +29,7 @@ module ecd_core
   logic dp_rst_n;
   logic adc_clk;
   logic adc_rst_n;
+  logic adc_chip_rst_n;
   logic adc_core_rst_n;
   logic spi_clk;
   logic smp_div_clk;
@@ -140,6 +141,7 @@ module ecd_core
     .dp_rst_n(dp_rst_n),
     .adc_clk(adc_clk),
     .adc_rst_n(adc_rst_n),
+    .adc_chip_rst_n(adc_chip_rst_n),
     .adc_core_rst_n(adc_core_rst_n),
     .spi_clk(spi_clk),
     .smp_div_clk(smp_div_clk),
@@ -169,10 +171,12 @@ module ecd_core
   ecd_adc_capture u_adc_capture (
     .adc_clk(adc_clk),
     .adc_rst_n(adc_rst_n),
+    .adc_chip_rst_n(adc_chip_rst_n),
     .adc_d(adc_d),
     .adc_frame(adc_frame),
     .clk(clk),
     .adc_core_rst_n(adc_core_rst_n),
+    .core_rst_n(core_rst_n),
     .dp_rst_n(dp_rst_n),
     .slot_cycle(slot_cycle),
     .read_cycle(read_cycle),

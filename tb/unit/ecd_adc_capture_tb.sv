@@ -30,9 +30,11 @@ module ecd_adc_capture_tb;
   logic clk = 0;
   logic adc_clk = 0;
   logic adc_rst_n = 1;
+  logic adc_chip_rst_n = 1;
   logic [ADC_BITS-1:0] adc_d = '0;
   logic adc_frame = 0;
   logic adc_core_rst_n = 1;
+  logic core_rst_n = 1;
   logic dp_rst_n = 1;
   logic [2:0] slot_cycle = 3'd0;
   logic [2:0] read_cycle = 3'd3;
@@ -530,6 +532,63 @@ module ecd_adc_capture_tb;
     set_window(0, 0);
   endtask
 
+  // drops caught by a capture reset
+
+  function automatic longint next_core_rise(input longint when);
+    return when + longint'(CLK_PERIOD) - (when - longint'(CLK_HALF)) % longint'(CLK_PERIOD);
+  endfunction
+
+  // the drop edge is read from the design's full flag and pair assembly, because the bench takes a pair
+  // off its FIFO count only when the pair is presented, up to a slot after the read that frees its place
+  task automatic wait_drop_edge(input int edges, output bit found);
+    found = 0;
+    repeat (edges) begin
+      @(negedge adc_clk);
+      if (dut.pair_ready === 1'b1 && dut.full === 1'b1) begin
+        @(posedge adc_clk);
+        found = 1;
+        return;
+      end
+    end
+  endtask
+
+  // core cycle 1 runs from the drop edge to the next core rising edge, so the three trials meet the drop in
+  // the toggle, in the first synchronizer stage and in the second; the pulse must still come in the reset
+  task automatic overflow_through_reset(input int cycle);
+    bit found;
+    longint drop_ps;
+    longint window_start;
+    longint window_end;
+    int held_pulses;
+
+    overflow_pulses = 0;
+    adc_period = BURST_PERIOD;
+    wait_drop_edge(200, found);
+    if (!found) begin
+      fail($sformatf("core cycle %0d: no pair dropped with the FIFO filling at the burst rate", cycle));
+      adc_period = ADC_PERIOD;
+      return;
+    end
+
+    drop_ps = $time;
+    window_end = next_core_rise(drop_ps) + longint'(cycle) * longint'(CLK_PERIOD) - longint'(CLK_PERIOD);
+    window_start = (cycle == 1) ? drop_ps : window_end - longint'(CLK_PERIOD);
+    async_wait(int'((window_start + window_end) / 2 - $time));
+    if ($time <= window_start || $time >= window_end)
+      fail($sformatf("core cycle %0d: capture reset at %0d ps, outside %0d to %0d ps", cycle, $time, window_start,
+                     window_end));
+    assert_capture_reset();
+    adc_period = ADC_PERIOD;
+    wait_slots(2);
+    held_pulses = overflow_pulses;
+
+    release_capture_reset(3, 1);
+    wait_slots(2);
+    if (held_pulses != 1 || overflow_pulses != 1)
+      fail($sformatf("capture reset in core cycle %0d after a drop: %0d FIFO_OVERFLOW pulse(s) in it, %0d in all",
+                     cycle, held_pulses, overflow_pulses));
+  endtask
+
   // sequence
 
   initial begin
@@ -537,11 +596,15 @@ module ecd_adc_capture_tb;
     $display("power-up: resets held with the ADC sending pairs");
     #1002;
     adc_rst_n = 0;
+    adc_chip_rst_n = 0;
     adc_core_rst_n = 0;
+    core_rst_n = 0;
     dp_rst_n = 0;
     wait_slots(10);
     at_slot_cycle(1);
     dp_rst_n = 1;
+    core_rst_n = 1;
+    adc_chip_rst_n = 1;
     release_capture_reset(3, 1);
     set_window(1, 1);
     wait_slots(20);
@@ -694,6 +757,11 @@ module ecd_adc_capture_tb;
     check_counts("after the second mid-traffic reset");
     if (valid_since_require < 15) fail($sformatf("only %0d valid slots after the reset", valid_since_require));
     set_window(0, 0);
+
+    $display("FIFO_OVERFLOW of a drop through a capture reset in each of the three core cycles after it");
+    overflow_allowed = 1;
+    for (int cycle = 1; cycle <= 3; cycle++) overflow_through_reset(cycle);
+    overflow_allowed = 0;
 
     $display("ADC faster than the slot rate");
     capture_reset(2, 3);

@@ -25,6 +25,7 @@ module ecd_clock_reset_tb;
   logic dp_rst_n;
   logic adc_clk;
   logic adc_rst_n;
+  logic adc_chip_rst_n;
   logic adc_core_rst_n;
   logic spi_clk;
   logic smp_div_clk;
