@@ -170,7 +170,7 @@ METAL_PLAN_TEST := $(BUILD_DIR)/metal/plan_test
 .PHONY: test-metal-plan
 test-metal-plan:
 	@rm -rf $(METAL_PLAN_TEST)
-	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) near renamed open split upper full equal far
+	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) near early crowded renamed open split upper full equal far
 	@$(PYTHON) scripts/spare_list.py $(METAL_PLAN_TEST)/good.def --lef $(SPARE_LEF) --out $(METAL_PLAN_TEST)/spares.csv \
 	  > $(METAL_PLAN_TEST)/spares.log 2>&1 || { cat $(METAL_PLAN_TEST)/spares.log; echo "test-metal-plan: no spare list"; exit 1; }
 	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/good.def --liberty $(METAL_LIBERTY) \
@@ -185,6 +185,18 @@ test-metal-plan:
 	@grep -v 'threshold compare' $(METAL_PLAN_TEST)/expected.csv | diff - $(METAL_PLAN_TEST)/near.csv \
 	  || { echo "test-metal-plan: with the compare beside exceeded, the plan still has its repeater"; exit 1; }
 	@echo "near: the compare's repeater is left out"
+	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/early.def --liberty $(METAL_LIBERTY) \
+	  --spares $(METAL_PLAN_TEST)/spares.csv --out $(METAL_PLAN_TEST)/early.csv > $(METAL_PLAN_TEST)/early.log 2>&1 \
+	  || { cat $(METAL_PLAN_TEST)/early.log; echo "test-metal-plan: the case early failed"; exit 1; }
+	@diff $(METAL_PLAN_TEST)/expected.csv $(METAL_PLAN_TEST)/early.csv \
+	  || { echo "test-metal-plan: with bit 1 joined before the decode's last gate, another plan"; exit 1; }
+	@echo "early: bit 1 joined before the decode's last gate gives the same plan"
+	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/crowded.def --liberty $(METAL_LIBERTY) \
+	  --spares $(METAL_PLAN_TEST)/spares.csv --out $(METAL_PLAN_TEST)/crowded.csv > $(METAL_PLAN_TEST)/crowded.log 2>&1 \
+	  || { cat $(METAL_PLAN_TEST)/crowded.log; echo "test-metal-plan: the case crowded failed"; exit 1; }
+	@diff $(METAL_PLAN_TEST)/expected_crowded.csv $(METAL_PLAN_TEST)/crowded.csv \
+	  || { echo "test-metal-plan: with the IRQ_ENABLE strobe full, not the swapped plan"; exit 1; }
+	@echo "crowded: the full IRQ_ENABLE strobe gives way to its complement, with the load's inputs swapped"
 	@for case in renamed open split upper full equal far; do \
 	  case $$case in \
 	    renamed) expected='^FAIL metal plan: register u_core.u_registers.command_read: 0 found';; \

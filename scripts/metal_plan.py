@@ -376,6 +376,7 @@ def decodes(layout):
     targets = {
         "status_write": valid & ~read & address_is(0x02) & mask,
         "enable_write": valid & ~read & address_is(0x03) & mask,
+        "enable_write_n": ~(valid & ~read & address_is(0x03)) & mask,
         "chip_read_n": ~(valid & read) & mask,
         "upper_address": ~(address[2] | address[3] | address[4] | address[5]) & mask,
         "address_1": address[1],
@@ -400,7 +401,7 @@ def strobe(layout, registers, copies, what):
     return one({net for net, count in served.items() if count == most}, f"{what}, copies serving {most} bits")
 
 
-def queries(layout):
+def queries(layout, fanout):
     for name in ("status", "irq_enable"):
         if f"u_core.u_registers.{name}[{EVENT_BITS}]" in layout.registers:
             raise Undecided(f"the layout already has u_core.u_registers.{name}[{EVENT_BITS}]")
@@ -412,6 +413,11 @@ def queries(layout):
     # write strobes and read select
     nets["status_write"] = strobe(layout, status, found["status_write"], "STATUS write strobe")
     nets["enable_write"] = strobe(layout, enables, found["enable_write"], "IRQ_ENABLE write strobe")
+    # a strobe with no room for the enable load's select gives way to its complement, with the load's
+    # data inputs swapped
+    swapped = layout.loads(nets["enable_write"]) >= fanout
+    if swapped:
+        nets["enable_write"] = strobe(layout, enables, found["enable_write_n"], "IRQ_ENABLE write strobe, inverted")
     nets["chip_read_n"] = one({net for net in found["chip_read_n"]
                                if layout.gate(net) and not layout.copy_kind(layout.gate(net)[0])},
                               "chip read select, low, at its gate")
@@ -420,9 +426,13 @@ def queries(layout):
     # repair may put the term behind a buffer: the copy at the decode gates is taken
     nets["upper_address"] = one({net for net in found["upper_address"] if layout.logic_loads(net)},
                                 "address bits 5 to 2 at 0, at the decode gates")
-    decode_gates = layout.logic_loads(nets["upper_address"])
-    nets["address_1"] = one({net for net in found["address_1"] if layout.logic_loads(net) & decode_gates},
-                            "address bit 1 at the gates of bits 5 to 2")
+    # synthesis may join bit 1 to bits 5 to 2 a gate or more before the last: the copy that loads a gate
+    # of the decode's fan-in is taken
+    decode = set()
+    for gate in layout.logic_loads(nets["upper_address"]):
+        decode |= layout.cone(layout.pin_net(gate, next(iter(layout.functions(gate)))))
+    nets["address_1"] = one({net for net in found["address_1"] if layout.logic_loads(net) & decode},
+                            "address bit 1 at the decode of bits 5 to 2")
     nets["address_0_n"] = one(found["address_0_n"], "address bit 0, inverted")
 
     # register pins
@@ -436,7 +446,7 @@ def queries(layout):
     gate = layout.gate(nets["compare"])
     if not gate or layout.copy_kind(gate[0]):
         raise Undecided(f"{nets['compare']} on the D of {exceeded} is not driven by a logic gate")
-    return nets, gate[0]
+    return nets, gate[0], swapped
 
 
 # The new bits reset with the register-file registers that the change joins: of their reset nets, the
@@ -593,7 +603,7 @@ def within_reach(layout, routing, net, repeater, reach):
 def plan(arguments):
     layout = Layout(arguments.start, read_liberty(arguments.liberty))
     spares = read_spares(arguments.spares)
-    nets, compare_gate = queries(layout)
+    nets, compare_gate, swapped = queries(layout, arguments.fanout)
     in_place = {role: layout.register(name) for role, name in IN_PLACE.items()}
     in_place["compare gate"] = compare_gate
 
@@ -629,7 +639,10 @@ def plan(arguments):
         if role in left_out:
             continue
         instance = placed.get(role) or in_place[role]
-        for pin, net in pins(role):
+        inputs = dict(pins(role))
+        if swapped and role == "enable load":
+            inputs["A0"], inputs["A1"] = inputs["A1"], inputs["A0"]
+        for pin, net in inputs.items():
             if net.startswith("@"):
                 net = nets[net[1:]]
             elif net in layout.nets:

@@ -222,6 +222,23 @@ def bad(change):
         case.move("decode_3_gate", "B", "address_1_far")
     elif change == "upper":
         case.move("decode_2_gate", "B", "decode_upper_source")
+    elif change == "early":
+        # bit 1 meets bits 5 to 2 a gate before the decode's last gate, as synthesis may build it
+        for gate in ("decode_2_gate", "decode_3_gate"):
+            del case.components[gate]
+            for pins in case.nets.values():
+                pins[:] = [(name, pin) for name, pin in pins if name != gate]
+        address_0 = escaped(REGISTERS + "command_address[0]")
+        case.cell("decode_2_join", "sg13g2_and2_1", 235, 370, A="address_1_copy", B="address_0_n", X="decode_2_low")
+        case.cell("decode_2_gate", "sg13g2_nand2_1", 240, 370, A="decode_upper", B="decode_2_low", Y="decode_2_n")
+        case.cell("decode_3_join", "sg13g2_and2_1", 235, 390, A="address_1_copy", B=address_0, X="decode_3_low")
+        case.cell("decode_3_gate", "sg13g2_and2_1", 240, 390, A="decode_upper", B="decode_3_low", X="decode_3")
+    elif change == "crowded":
+        # the IRQ_ENABLE strobe is full, and its complement has room once two gates take it from a copy
+        case.cell("enable_write_tap", "sg13g2_inv_1", 250, 395, A="enable_write", Y="enable_write_tap_n")
+        case.cell("enable_write_n_repeater", "sg13g2_buf_1", 245, 395, A="enable_write_n", X="enable_write_n_copy")
+        for bit in (5, 6):
+            case.move(f"enable_{bit}_gate", "A1", "enable_write_n_copy")
     elif change == "near":
         del case.routes["compare"]
     elif change == "far":
@@ -243,5 +260,10 @@ if __name__ == "__main__":
     good().write(os.path.join(folder, "good.def"))
     with open(os.path.join(folder, "expected.csv"), "w") as out:
         out.write(EXPECTED)
+    # with the strobe full, the enable load takes its complement and swaps its data inputs
+    with open(os.path.join(folder, "expected_crowded.csv"), "w") as out:
+        out.write(EXPECTED.replace("load,S,enable_write\n", "load,S,enable_write_n\n")
+                  .replace("load,A0,spare_c0_r1_dff_1_scan", "load,A0,u_core.u_registers.command_data\\[7\\]")
+                  .replace("load,A1,u_core.u_registers.command_data\\[7\\]", "load,A1,spare_c0_r1_dff_1_scan", 1))
     for change in sys.argv[2:]:
         bad(change).write(os.path.join(folder, f"{change}.def"))
