@@ -13,8 +13,8 @@ METAL_THREADS ?= 4
 
 # The hash of the late change's DEF of the release that the revision is made on, with that release's
 # name for the messages. A revision on another release renews both.
-METAL_BASE_RELEASE := 1.3
-METAL_BASE_SHA256 := 9524474ab15bd9cb6d2d3ccfe2c909b15ac018d8165f472f0d22e883205c4cb2
+METAL_BASE_RELEASE := 1.4
+METAL_BASE_SHA256 := 596d6fcbd2cf5cc6a59c3bea62a6be88c592ed06477a255abcc745f0797cec56
 METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 METAL_SCRIPTS := scripts/metal_route.py scripts/spare_list.py $(FLOW_DIR)/chip/metal.tcl $(FLOW_DIR)/chip/metal_final.tcl \
   $(FLOW_DIR)/chip/setup.tcl
