@@ -1,7 +1,12 @@
 source constraints/chip_clocks.sdc
 
 # board
-set_driving_cell -lib_cell sg13g2_buf_8 -pin X [all_inputs]
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports {clk rst_n adc_dclk adc_d[*] adc_frame spi_sclk spi_cs_n spi_mosi test_mode scan_en scan_in[*]}]
+# The flow's extraction puts each bond pad's metal on its port net as 1.6 pF of wire, where sign-off reads
+# about 0.23 pF in all, so a driving cell there is eight times too slow. The encoder's bounded paths then
+# missed by 0.3 ns in the flow alone, and timing repair stopped on them, so the encoder inputs take the
+# slew that sign-off's driver gives.
+set_input_transition 0.17 [get_ports {enc_a enc_b enc_z}]
 set_load 8.0 [get_ports {dac_d[*] out_d[*] spi_miso irq scan_out[*]}]
 set_load 10.0 [get_ports {smp_clk out_clk}]
 
