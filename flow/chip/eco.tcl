@@ -643,8 +643,23 @@ proc repair_patch {baseline label {moves {}}} {
   }
   close $report
   puts "eco: $label, [llength $setup_misses] new setup misses, [llength $hold_misses] new hold misses"
+  # Setup repair takes back all it did if it leaves a hold miss that it cannot mend, and a miss that is
+  # not new lies on frozen cells that it may not touch. Those ends are left out of hold while it runs.
+  set new_hold [lmap miss $hold_misses {lindex $miss 0}]
+  set old_hold {}
+  dict for {pin slacks} [endpoint_slacks] {
+    if {[lindex $slacks 1] < 0.0 && $pin ni $new_hold} {
+      lappend old_hold $pin
+    }
+  }
   if {$setup_misses ne {}} {
+    foreach pin $old_hold {
+      set_false_path -hold -to [get_pins $pin]
+    }
     repair_timing -setup -setup_margin $SETUP_SLACK_MARGIN -skip_cell_moves -skip_last_gasp {*}$moves
+    foreach pin $old_hold {
+      unset_path_exceptions -hold -to [get_pins $pin]
+    }
   }
   if {$hold_misses ne {}} {
     repair_timing -hold -hold_margin $HOLD_SLACK_MARGIN -skip_cell_moves
