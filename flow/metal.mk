@@ -14,7 +14,7 @@ METAL_THREADS ?= 4
 # The hash of the late change's DEF of the release that the revision is made on, with that release's
 # name for the messages. A revision on another release renews both.
 METAL_BASE_RELEASE := 1.4
-METAL_BASE_SHA256 := 596d6fcbd2cf5cc6a59c3bea62a6be88c592ed06477a255abcc745f0797cec56
+METAL_BASE_SHA256 := cba7e62cdfae6870ed2c2c219299b9e4f7fde844d1016d76dc750b60758502a8
 METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 METAL_SCRIPTS := scripts/metal_route.py scripts/spare_list.py $(FLOW_DIR)/chip/metal.tcl $(FLOW_DIR)/chip/metal_final.tcl \
   $(FLOW_DIR)/chip/setup.tcl
@@ -170,7 +170,7 @@ METAL_PLAN_TEST := $(BUILD_DIR)/metal/plan_test
 .PHONY: test-metal-plan
 test-metal-plan:
 	@rm -rf $(METAL_PLAN_TEST)
-	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) near early crowded renamed open split upper full equal far
+	@$(PYTHON) $(METAL_PLAN_CASE)/make_case.py $(METAL_PLAN_TEST) near early spread crowded renamed open split upper full equal far
 	@$(PYTHON) scripts/spare_list.py $(METAL_PLAN_TEST)/good.def --lef $(SPARE_LEF) --out $(METAL_PLAN_TEST)/spares.csv \
 	  > $(METAL_PLAN_TEST)/spares.log 2>&1 || { cat $(METAL_PLAN_TEST)/spares.log; echo "test-metal-plan: no spare list"; exit 1; }
 	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/good.def --liberty $(METAL_LIBERTY) \
@@ -191,6 +191,12 @@ test-metal-plan:
 	@diff $(METAL_PLAN_TEST)/expected.csv $(METAL_PLAN_TEST)/early.csv \
 	  || { echo "test-metal-plan: with bit 1 joined before the decode's last gate, another plan"; exit 1; }
 	@echo "early: bit 1 joined before the decode's last gate gives the same plan"
+	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/spread.def --liberty $(METAL_LIBERTY) \
+	  --spares $(METAL_PLAN_TEST)/spares.csv --out $(METAL_PLAN_TEST)/spread.csv > $(METAL_PLAN_TEST)/spread.log 2>&1 \
+	  || { cat $(METAL_PLAN_TEST)/spread.log; echo "test-metal-plan: the case spread failed"; exit 1; }
+	@diff $(METAL_PLAN_TEST)/expected.csv $(METAL_PLAN_TEST)/spread.csv \
+	  || { echo "test-metal-plan: with a second copy of bit 1 at one decode gate, another plan"; exit 1; }
+	@echo "spread: the copy of bit 1 at both decode gates is taken over one at a single gate"
 	@$(PYTHON) scripts/metal_plan.py --start $(METAL_PLAN_TEST)/crowded.def --liberty $(METAL_LIBERTY) \
 	  --spares $(METAL_PLAN_TEST)/spares.csv --out $(METAL_PLAN_TEST)/crowded.csv > $(METAL_PLAN_TEST)/crowded.log 2>&1 \
 	  || { cat $(METAL_PLAN_TEST)/crowded.log; echo "test-metal-plan: the case crowded failed"; exit 1; }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import csv
+import itertools
 import os
 import re
 import sys
@@ -32,7 +33,7 @@ CHANGE = [
     ("read data gate", "read data bit 7", "A1=metal_read_select A2=metal_read_bit B1=@read_data_term Y=metal_read_data_n"),
     ("read data inverter", "read data bit 7", "A=metal_read_data_n Y=metal_read_data"),
     ("read data register", "read data register", "D=metal_read_data"),
-    ("interrupt gate", "interrupt", "A1=@hit A2=@enable B1=@interrupt_term Y=metal_irq_n"),
+    ("interrupt gate", "interrupt", "A1=metal_hit_copy A2=@enable B1=@interrupt_term Y=metal_irq_n"),
     ("interrupt inverter", "interrupt", "A=metal_irq_n Y=metal_irq_next"),
     ("interrupt register", "interrupt register", "D=metal_irq_next"),
     ("bin_done repeater", "bin_done repeater", "A=@bin_done X=metal_bin_done"),
@@ -47,9 +48,11 @@ CHANGE = [
 
 # Spares are taken in this order, each group in one island. A group placed by its sources goes to the
 # island nearest the cells in place that drive its inputs; the others follow the group they serve. The
-# two flip-flops sit with the enable load, which drives IRQ_ENABLE[7] and reads it back.
+# enable register sits with the enable load, which drives IRQ_ENABLE[7] and reads it back, and the hit
+# register in the nearest island with a flip-flop free, which is the same island where it has two.
 PLACEMENT = [
-    (["enable load:mux2", "hit register:dff", "enable register:dff"], "sources"),
+    (["enable load:mux2", "enable register:dff"], "sources"),
+    (["hit register:dff"], "near enable register"),
     (["hit repeater:buf_4"], "with hit register"),
     (["enable repeater:xor2"], "with enable register"),
     (["clear:nand2"], "sources"),
@@ -426,13 +429,14 @@ def queries(layout, fanout):
     # repair may put the term behind a buffer: the copy at the decode gates is taken
     nets["upper_address"] = one({net for net in found["upper_address"] if layout.logic_loads(net)},
                                 "address bits 5 to 2 at 0, at the decode gates")
-    # synthesis may join bit 1 to bits 5 to 2 a gate or more before the last: the copy that loads a gate
-    # of the decode's fan-in is taken
-    decode = set()
-    for gate in layout.logic_loads(nets["upper_address"]):
-        decode |= layout.cone(layout.pin_net(gate, next(iter(layout.functions(gate)))))
-    nets["address_1"] = one({net for net in found["address_1"] if layout.logic_loads(net) & decode},
-                            "address bit 1 at the decode of bits 5 to 2")
+    # synthesis may join bit 1 to bits 5 to 2 a gate or more before the last, and from more than one copy:
+    # the copy that loads the fan-in of the most decode gates is taken
+    cones = [layout.cone(layout.pin_net(gate, next(iter(layout.functions(gate)))))
+             for gate in layout.logic_loads(nets["upper_address"])]
+    served = {net: sum(1 for cone in cones if layout.logic_loads(net) & cone) for net in found["address_1"]}
+    most = max(served.values(), default=0)
+    nets["address_1"] = one({net for net, count in served.items() if count == most and most > 0},
+                            f"address bit 1 at the decode of bits 5 to 2, copies serving {most} gates")
     nets["address_0_n"] = one(found["address_0_n"], "address bit 0, inverted")
 
     # register pins
@@ -520,19 +524,25 @@ def sources(layout, group, nets, in_place, spares):
     return found
 
 
-def place_spares(layout, spares, nets, in_place, held=frozenset(), left_out=frozenset()):
+def place_spares(layout, spares, nets, in_place, held=frozenset(), left_out=frozenset(), fixed=None):
     free = [spare for spare in spares if spare["state"] == "free" and spare["instance"] not in held]
     by_name = {spare["instance"]: spare for spare in spares}
     placed = {}
-    for group, rule in PLACEMENT:
+    for index, (group, rule) in enumerate(PLACEMENT):
         if {item.split(":")[0] for item in group} & left_out:
             continue
         roles = [item.split(":")[0] for item in group]
         what = ", ".join(roles)
-        if rule.startswith("with "):
+        if fixed is not None and not rule.startswith("with "):
+            chosen = take(group, fixed[index], free)
+            if not chosen:
+                return None
+        elif rule.startswith("with "):
             island = by_name[placed[rule[5:]]]["island"]
             chosen = take(group, island, free)
             if not chosen:
+                if fixed is not None:
+                    return None
                 raise Undecided(f"{what}: {island}, the island of the {rule[5:]}, has no free {' '.join(group)}")
         else:
             if rule == "sources":
@@ -600,6 +610,158 @@ def within_reach(layout, routing, net, repeater, reach):
     return metal_route.wire_length(routing.nets[net], None) + step_um <= reach - PIN_ALLOWANCE_UM
 
 
+# the change table of a placement, with the nets that follow from where its flip-flops are
+def change_rows(layout, nets, placed, in_place, left_out, swapped, fanout):
+    nets = dict(nets)
+    nets["hit"] = layout.pin_net(placed["hit register"], "Q")
+    nets["enable"] = layout.pin_net(placed["enable register"], "Q")
+    flops = centre([layout.place(placed["hit register"]), layout.place(placed["enable register"])])
+    joined = [layout.register("u_core.u_registers.command_data[7]"), in_place["read data register"],
+              in_place["interrupt register"]]
+    nets["reset"] = reset_net(layout, joined, flops, fanout)
+    rows = []
+    for role, function, _ in CHANGE:
+        if role in left_out:
+            continue
+        instance = placed.get(role) or in_place[role]
+        inputs = dict(pins(role))
+        if swapped and role == "enable load":
+            inputs["A0"], inputs["A1"] = inputs["A1"], inputs["A0"]
+        for pin, net in inputs.items():
+            if net.startswith("@"):
+                net = nets[net[1:]]
+            elif net in layout.nets:
+                raise Undecided(f"the new net {net} is already in the layout")
+            rows.append((instance, function, pin, net))
+    return nets, rows
+
+
+# Wire of each net that a drive-1 cell drives after the change, as the revision's stage estimates it:
+# the routed wire, and a step from each new pin to the nearest pin already on the net. Returns the
+# length over the reach, summed, and the nets over it.
+def overreach(layout, routing, rows, reach):
+    added = {}
+    for instance, _, pin, net in rows:
+        added.setdefault(net, []).append((instance, pin))
+    moved = {(instance, pin) for instance, _, pin, _ in rows}
+    over, names = 0.0, []
+    for net, new in sorted(added.items()):
+        old = [(i, p) for i, p in layout.nets.get(net, []) if i != "PIN" and (i, p) not in moved]
+        driver = [i for i, p in new if p in layout.functions(i)] or [i for i, p in old if p in layout.functions(i)]
+        if not driver or metal_route.drive(layout.master(driver[0])) != 1:
+            continue
+        length = metal_route.wire_length(routing.nets[net], None) if net in routing.nets else 0.0
+        reached = [layout.place(i) for i, _ in old]
+        for instance, _ in new:
+            here = layout.place(instance)
+            if reached:
+                length += min(step(here, point) for point in reached)
+            reached.append(here)
+        if length > reach - PIN_ALLOWANCE_UM:
+            over += length - (reach - PIN_ALLOWANCE_UM)
+            names.append(net)
+    return over, names
+
+
+# Islands near the register file are few, so the first choice of each group can leave a drive-1 net
+# past its reach. Groups are then moved one at a time to the island that shortens those nets most,
+# until no move helps.
+def shorten(layout, routing, spares, nets, in_place, placed, held, left_out, swapped, arguments):
+    by_name = {spare["instance"]: spare for spare in spares}
+    movable = [index for index, (group, rule) in enumerate(PLACEMENT) if not rule.startswith("with ")
+               and not {item.split(":")[0] for item in group} & left_out]
+    fixed = {index: by_name[placed[PLACEMENT[index][0][0].split(":")[0]]]["island"] for index in movable}
+    islands = sorted({spare["island"] for spare in spares if spare["state"] == "free"})
+
+    def cost(assignment):
+        trial = place_spares(layout, spares, nets, in_place, held, left_out, assignment)
+        if trial is None:
+            return None, None
+        try:
+            _, rows = change_rows(layout, nets, trial, in_place, left_out, swapped, arguments.fanout)
+        except Undecided:
+            return None, None
+        return overreach(layout, routing, rows, arguments.reach)[0], trial
+
+    best, best_placed = cost(fixed)
+    if best is None:
+        return placed
+    places = {spare["island"]: (float(spare["x_um"]), float(spare["y_um"])) for spare in spares}
+    while best > 0.0:
+        trials = []
+        for index in movable:
+            for island in islands:
+                if island != fixed[index] and step(places[fixed[index]], places[island]) <= 2 * arguments.reach:
+                    trials.append({**fixed, index: island})
+        for first, second in itertools.combinations(movable, 2):
+            if fixed[first] != fixed[second]:
+                trials.append({**fixed, first: fixed[second], second: fixed[first]})
+        found = None
+        for trial in trials:
+            value, trial_placed = cost(trial)
+            if value is not None and value < best - SAME_UM and (found is None or value < found[0]):
+                found = (value, trial, trial_placed)
+        if found is None:
+            break
+        best, fixed, best_placed = found
+    return best_placed
+
+
+# the nets that carry a net's value through buffers, up to its first driver that is not a buffer and
+# down every buffered copy
+def equivalents(layout, net):
+    while True:
+        driver = layout.drivers(net)
+        if len(driver) != 1 or layout.copy_kind(driver[0][0]) != "buffer":
+            break
+        net = layout.inputs(driver[0][0])[0]
+    return [net] + buffered_copies(layout, net)
+
+
+# A net of the layout whose drive-1 driver cannot reach the new loads hands them to a copy of its value
+# with a stronger driver and room for them, the one nearest them; without such a copy it gets a free 4x
+# buffer of the island nearest its pins, and the new loads move to the buffer's output.
+def repeat_far_nets(layout, routing, spares, placed, held, rows, reach, fanout):
+    free = [spare for spare in spares if spare["state"] == "free" and fits(spare["role"], "buf_4")
+            and spare["instance"] not in placed.values() and spare["instance"] not in held]
+    repeated = []
+    for net in overreach(layout, routing, rows, reach)[1]:
+        if net not in layout.nets:
+            continue
+        moved = {(instance, pin) for instance, _, pin, _ in rows}
+        new = [layout.place(instance) for instance, _, _, target in rows if target == net]
+        strong = {}
+        for copy in equivalents(layout, net):
+            driver = layout.drivers(copy)
+            if copy == net or len(driver) != 1 or metal_route.drive(layout.master(driver[0][0])) < 2:
+                continue
+            if layout.loads(copy) + len(new) > fanout:
+                continue
+            strong[copy] = sum(min(step(point, layout.place(instance)) for instance, _ in layout.nets[copy]
+                                   if instance != "PIN") for point in new)
+        if strong:
+            copy = min(sorted(strong), key=lambda name: strong[name])
+            rows = [(instance, function, pin, copy if target == net else target)
+                    for instance, function, pin, target in rows]
+            continue
+        points = [layout.place(instance) for instance, pin in layout.nets[net]
+                  if instance != "PIN" and (instance, pin) not in moved]
+        ranked = sorted((min(step((float(spare["x_um"]), float(spare["y_um"])), point) for point in points),
+                         spare["instance"]) for spare in free)
+        if not ranked:
+            break
+        if len(ranked) > 1 and ranked[1][0] - ranked[0][0] < SAME_UM:
+            raise Undecided(f"repeater of {net}: {ranked[0][1]} and {ranked[1][1]} are equally near")
+        repeater = ranked[0][1]
+        free = [spare for spare in free if spare["instance"] != repeater]
+        copy = f"metal_{re.sub(r'[^A-Za-z0-9]+', '_', net).strip('_')}_copy"
+        rows = [(instance, function, pin, copy if target == net else target)
+                for instance, function, pin, target in rows]
+        rows += [(repeater, f"{net} repeater", "A", net), (repeater, f"{net} repeater", "X", copy)]
+        repeated.append((net, repeater))
+    return rows, repeated
+
+
 def plan(arguments):
     layout = Layout(arguments.start, read_liberty(arguments.liberty))
     spares = read_spares(arguments.spares)
@@ -621,33 +783,22 @@ def plan(arguments):
     else:
         raise Undecided(f"bin_done: no copy of it reaches an island's repeater within {arguments.reach:g} um")
 
+    placed = shorten(layout, routing, spares, nets, in_place, placed, held, left_out, swapped, arguments)
+
     # the xor2 repeats its input only with its other input held low
     repeater = placed["enable repeater"]
     tie = layout.gate(layout.pin_net(repeater, "B"))
     if not tie or tie[1] != ("constant", 0):
         raise Undecided(f"{repeater}/B is not held low by a tie cell")
 
-    nets["hit"] = layout.pin_net(placed["hit register"], "Q")
-    nets["enable"] = layout.pin_net(placed["enable register"], "Q")
-    flops = centre([layout.place(placed["hit register"]), layout.place(placed["enable register"])])
-    joined = [layout.register("u_core.u_registers.command_data[7]"), in_place["read data register"],
-              in_place["interrupt register"]]
-    nets["reset"] = reset_net(layout, joined, flops, arguments.fanout)
-
-    rows = []
-    for role, function, _ in CHANGE:
-        if role in left_out:
-            continue
-        instance = placed.get(role) or in_place[role]
-        inputs = dict(pins(role))
-        if swapped and role == "enable load":
-            inputs["A0"], inputs["A1"] = inputs["A1"], inputs["A0"]
-        for pin, net in inputs.items():
-            if net.startswith("@"):
-                net = nets[net[1:]]
-            elif net in layout.nets:
-                raise Undecided(f"the new net {net} is already in the layout")
-            rows.append((instance, function, pin, net))
+    nets, rows = change_rows(layout, nets, placed, in_place, left_out, swapped, arguments.fanout)
+    rows, repeated = repeat_far_nets(layout, routing, spares, placed, held, rows, arguments.reach,
+                                     arguments.fanout)
+    over, names = overreach(layout, routing, rows, arguments.reach)
+    if names:
+        raise Undecided(f"no placement keeps every drive-1 net within {arguments.reach:g} um: {', '.join(names)}")
+    for name, repeater in repeated:
+        placed[f"{name} repeater"] = repeater
 
     # loads once every pin has moved
     moved = {(instance, pin): net for instance, _, pin, net in rows}

@@ -21,16 +21,16 @@ NOTCH = "u_core.u_notch."
 
 # the plan that the good case must give
 EXPECTED = r"""instance,function,pin,net
-spare_c0_r1_dff_0,THRESHOLD_HIT register,D,metal_hit_next
-spare_c0_r1_dff_0,THRESHOLD_HIT register,RESET_B,rst_b
-spare_c0_r1_dff_1,IRQ_ENABLE[7] register,D,metal_enable_next
-spare_c0_r1_dff_1,IRQ_ENABLE[7] register,RESET_B,rst_b
-spare_c0_r1_buf_4,THRESHOLD_HIT repeater,A,spare_c0_r1_dff_0_scan
+spare_c0_r1_dff_1,THRESHOLD_HIT register,D,metal_hit_next
+spare_c0_r1_dff_1,THRESHOLD_HIT register,RESET_B,rst_b
+spare_c0_r1_dff_0,IRQ_ENABLE[7] register,D,metal_enable_next
+spare_c0_r1_dff_0,IRQ_ENABLE[7] register,RESET_B,rst_b
+spare_c0_r1_buf_4,THRESHOLD_HIT repeater,A,spare_c0_r1_dff_1_scan
 spare_c0_r1_buf_4,THRESHOLD_HIT repeater,X,metal_hit_copy
-spare_c0_r1_xor2,IRQ_ENABLE[7] repeater,A,spare_c0_r1_dff_1_scan
+spare_c0_r1_xor2,IRQ_ENABLE[7] repeater,A,spare_c0_r1_dff_0_scan
 spare_c0_r1_xor2,IRQ_ENABLE[7] repeater,X,metal_enable_copy
 spare_c0_r1_mux2,IRQ_ENABLE[7] load,S,enable_write
-spare_c0_r1_mux2,IRQ_ENABLE[7] load,A0,spare_c0_r1_dff_1_scan
+spare_c0_r1_mux2,IRQ_ENABLE[7] load,A0,spare_c0_r1_dff_0_scan
 spare_c0_r1_mux2,IRQ_ENABLE[7] load,A1,u_core.u_registers.command_data\[7\]
 spare_c0_r1_mux2,IRQ_ENABLE[7] load,X,metal_enable_next
 spare_c0_r1_nand2,STATUS[7] clear,A,status_write_copy
@@ -53,8 +53,8 @@ spare_c0_r1_a21oi,read data bit 7,Y,metal_read_data_n
 spare_c0_r1_inv_0,read data bit 7,A,metal_read_data_n
 spare_c0_r1_inv_0,read data bit 7,Y,metal_read_data
 u_core.u_registers.read_data\[7\]$_DFFE_PN0P_,read data register,D,metal_read_data
-spare_c0_r0_a21oi,interrupt,A1,spare_c0_r1_dff_0_scan
-spare_c0_r0_a21oi,interrupt,A2,spare_c0_r1_dff_1_scan
+spare_c0_r0_a21oi,interrupt,A1,metal_hit_copy
+spare_c0_r0_a21oi,interrupt,A2,spare_c0_r1_dff_0_scan
 spare_c0_r0_a21oi,interrupt,B1,irq_next
 spare_c0_r0_a21oi,interrupt,Y,metal_irq_n
 spare_c0_r0_inv_0,interrupt,A,metal_irq_n
@@ -233,6 +233,11 @@ def bad(change):
         case.cell("decode_2_gate", "sg13g2_nand2_1", 240, 370, A="decode_upper", B="decode_2_low", Y="decode_2_n")
         case.cell("decode_3_join", "sg13g2_and2_1", 235, 390, A="address_1_copy", B=address_0, X="decode_3_low")
         case.cell("decode_3_gate", "sg13g2_and2_1", 240, 390, A="decode_upper", B="decode_3_low", X="decode_3")
+    elif change == "spread":
+        # a second copy of bit 1 reaches one decode gate, the first copy both
+        address_0 = escaped(REGISTERS + "command_address[0]")
+        case.cell("decode_3_join", "sg13g2_and2_1", 235, 390, A=address_0, B="address_1_far", X="decode_3_low")
+        case.move("decode_3_gate", "C", "decode_3_low")
     elif change == "crowded":
         # the IRQ_ENABLE strobe is full, and its complement has room once two gates take it from a copy
         case.cell("enable_write_tap", "sg13g2_inv_1", 250, 395, A="enable_write", Y="enable_write_tap_n")
@@ -263,7 +268,7 @@ if __name__ == "__main__":
     # with the strobe full, the enable load takes its complement and swaps its data inputs
     with open(os.path.join(folder, "expected_crowded.csv"), "w") as out:
         out.write(EXPECTED.replace("load,S,enable_write\n", "load,S,enable_write_n\n")
-                  .replace("load,A0,spare_c0_r1_dff_1_scan", "load,A0,u_core.u_registers.command_data\\[7\\]")
-                  .replace("load,A1,u_core.u_registers.command_data\\[7\\]", "load,A1,spare_c0_r1_dff_1_scan", 1))
+                  .replace("load,A0,spare_c0_r1_dff_0_scan", "load,A0,u_core.u_registers.command_data\\[7\\]")
+                  .replace("load,A1,u_core.u_registers.command_data\\[7\\]", "load,A1,spare_c0_r1_dff_0_scan", 1))
     for change in sys.argv[2:]:
         bad(change).write(os.path.join(folder, f"{change}.def"))
