@@ -87,8 +87,9 @@ ci:
 # metal revision to GDS, the whole sign-off of each and the own checks of the
 # three chips. The printed
 # report of each configuration is kept beside its run folder for the hand-off.
-# SIGNOFF_OPTIONS passes options to every configuration, for example
-# "--release --record" for a release run that renews runs/signoff.csv.
+# SIGNOFF_OPTIONS passes options to every configuration: "--record" for a
+# closure run that renews runs/signoff.csv, "--release" for a release run that
+# compares with it. Sign-off takes the two only in runs of their own.
 SIGNOFF_OPTIONS ?=
 SIGNOFF_CONFIGURATIONS := frontend chip eco metal
 SIGNOFF_TIMES := $(BUILD_DIR)/signoff/times.txt

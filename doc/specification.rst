@@ -213,7 +213,9 @@ registers are clocked 1.556 to 1.787 ns after its pin at the slow corner, and th
 
 ``adc_clk`` and ``spi_clk`` are asynchronous to the core. Every crossing is a two-flop synchronizer or a held
 word qualified by one, bounded by a maximum delay of at most 8.5 ns. The ADC FIFO's Gray pointers cross
-bit by bit through synchronizers and its words are read only behind the synchronized pointer. The SPI slave
+bit by bit through synchronizers and its words are read only behind the synchronized pointer. A dropped
+pair crosses as a toggle, which with its synchronizer and edge detector is cleared by the chip reset alone
+(``adc_chip_rst_n`` and ``core_rst_n``), so a capture reset cannot clear a drop in flight. The SPI slave
 hands each request to the core as a toggle with a held address and data word, and the core returns read
 data as a held word with an acknowledge toggle that the SPI side synchronizes during the turnaround byte.
 At 12.5 MHz the turnaround byte lasts 640 ns, or 75 core cycles, against about 6 cycles that the core needs.
