@@ -296,13 +296,13 @@ Metal revision
 The metal revision is the late change's chip with ``STATUS[7]`` ``THRESHOLD_HIT`` and ``IRQ_ENABLE[7]``
 added. Every cell, pad, fill cell and base layer is that of the late change's chip, and so are the
 clock tree and every shape on Via4, Metal5, TopVia1, TopMetal1, TopVia2 and TopMetal2. The new logic is
-made of 19 spare cells in five islands, rewired in Metal1 to Metal4 and Via1 to Via3: two spare flip-flops
+made of 20 spare cells in five islands, rewired in Metal1 to Metal4 and Via1 to Via3: two spare flip-flops
 hold the two bits, and gates of the register file's three islands form the clear, the enable load, the read
-legs and the interrupt term. Two islands in the notch form the event from ``bin_done`` and ``exceeded``
-and drive it to the register file through their 4x buffers. In release 1.2 one more spare 4x buffer, in
-a sixth island, drove the notch's ``exceeded`` register from its threshold compare to raise that path's
-setup slack. On the release 1.3 chip the compare's gate sits beside ``exceeded``, so no buffer is added
-there, and the path holds +0.500 ns at the slow corner (run records 19 and 20). The masks that differ from the late change's chip are listed in the hand-off's
+legs and the interrupt term, with a spare 4x buffer repeating the existing interrupt term to its new
+gate. Two islands in the notch form the event from ``bin_done`` and ``exceeded`` and drive it to the
+register file through their 4x buffers. On the release 1.4 chip the threshold compare's gate sits beside
+``exceeded``, so no buffer is added there, and the path holds +0.227 ns at the slow corner (run record
+21). The masks that differ from the late change's chip are listed in the hand-off's
 ``metal/chip/masks.csv``, found by comparing the two GDS files layer by layer.
 
 Firmware tells the revision apart by writing ``IRQ_ENABLE`` with bit 7 set and reading it back: only the

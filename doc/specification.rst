@@ -247,17 +247,17 @@ flat skew at most 0.50 ns.
      - 80 gates, band trees of 8x buffers with 4x leaves
      - run record 19
    * - chip
-     - 60.92 mW, the partition's run included
+     - 60.78 mW, the partition's run included
      - branches of 16x buffers to a tap in each region
-     - run record 19
+     - run record 21
    * - late change's chip
-     - 61.14 mW, the partition's run included
+     - 61.02 mW, the partition's run included
      - the chip's tree; each new register on the nearest leaf with room
-     - run record 19
+     - run record 21
    * - metal revision
-     - 61.14 mW, the partition's run included
+     - 61.03 mW, the partition's run included
      - the late change's tree, unchanged
-     - run record 19
+     - run record 21
 
 Resets
 ------

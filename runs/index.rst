@@ -434,3 +434,41 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - n/a: only the 46 changed nets routed
      - 0
      - 484,485
+   * - 21
+     - chip
+     - release 1.4, first layout of the mended RTL: sign-off's slack missed on the tracker's loop, the
+       flow's repair stopped by a false miss at the encoder pads
+     - -0.139
+     - -0.301
+     - not read
+     - none over free tracks
+     - 0
+     - n/a
+   * - 21
+     - chip
+     - release 1.4 closure, encoder inputs at sign-off's slew in the flow, SIGNOFF PASS, 60.78 mW
+     - +0.341
+     - 0
+     - +0.102
+     - none over free tracks
+     - 0
+     - 482,171
+   * - 21
+     - eco
+     - release 1.4 closure, first repair kept past frozen hold misses, SIGNOFF PASS, 61.02 mW, 2.60%
+     - +0.218
+     - 0
+     - +0.103
+     - none over free tracks
+     - 0
+     - 488,502
+   * - 21
+     - metal
+     - release 1.4 closure of the revision, plan searched within reach: SIGNOFF FAIL on a planted
+       fault's stale hunk alone, which then passed, 61.03 mW
+     - +0.227
+     - 0
+     - +0.103
+     - n/a: only the 46 changed nets routed
+     - 0
+     - 488,502
