@@ -472,3 +472,39 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - n/a: only the 46 changed nets routed
      - 0
      - 488,502
+   * - 22
+     - frontend
+     - release 1.4 sign-off in a clean clone at ``9745312``, SIGNOFF PASS
+     - +0.807
+     - 0
+     - +0.100
+     - none over free tracks
+     - 0
+     - 515,155
+   * - 22
+     - chip
+     - release 1.4 sign-off in a clean clone at ``9745312``, SIGNOFF PASS
+     - +0.341
+     - 0
+     - +0.102
+     - none over free tracks
+     - 0
+     - 482,171
+   * - 22
+     - eco
+     - release 1.4 sign-off in a clean clone at ``9745312``, SIGNOFF PASS
+     - +0.218
+     - 0
+     - +0.103
+     - none over free tracks
+     - 0
+     - 488,502
+   * - 22
+     - metal
+     - release 1.4 sign-off in a clean clone at ``9745312``, SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.103
+     - n/a: only the 46 changed nets routed
+     - 0
+     - 488,502

@@ -15,15 +15,31 @@ clock tree is built from the floorplan like the top's. Release 1.2 adds a thresh
 those spare cells, with only Metal1 to Metal4 and Via1 to Via3 changed. Release 1.3 recovers the power that
 release 1.1 added, by implementation alone: the partition's clock gates are merged by enable within each
 band and its tree is built from smaller buffers, and the top balances its regions short of the latest.
+Release 1.4 mends the ADC capture reset, which could clear a dropped pair's `FIFO_OVERFLOW` while it
+crossed into the core, and times the SPI inputs from the falling edge of `spi_sclk`, on which a mode-0 host launches them.
+The chip, the late change and the revision were laid out again for it.
 
 <img src="doc/images/metal_layout.png" width="400" alt="routed layout of the metal revision of the chip">
 
-The picture is the routed chip of the metal revision of release 1.3 (`make metal-picture`,
-`build/metal/chip/final.png`), from the release run of run record 20 at commit `6d0ff92`; the closure
-build of run record 19 drew the same file byte for byte. At this scale it looks as the late change's
-chip does.
+The picture is the routed chip of the metal revision of release 1.4 (`make metal-picture`,
+`build/metal/chip/final.png`), from the release run of run record 22 at commit `9745312`. At this scale it
+looks as the late change's chip does.
 
-**Release 1.3, signed off**, at commit `6d0ff92`. One `make signoff` with `--release` from an empty
+**Release 1.4, signed off**, at commit `9745312`. One `make signoff` with `--release` in a fresh clone
+at that commit gave SIGNOFF PASS for the `frontend` (29 checks), the `chip` (31), the late change's
+`eco` (32) and its metal revision `metal` (33), comparing the recorded figures with the record of the
+closure runs (run record 21) and holding the locked bench, model and design descriptions; every own
+check passed on the three chips, and `make handoff` wrote and checked all four folders, the revision's
+mask comparison included (run record 22). The clone's layouts were built from an empty build folder
+at commit `0bd2746`, whose layout inputs are those of `9745312`. The RTL of the chip level changed
+(`ecd_adc_capture`, `ecd_clock_reset`, `ecd_core`), so the chip was synthesized and laid out again, the
+late change made again by its stage and the alarm again in metal alone, with the stages' fixes of run
+record 21: the flow's SDC gives the encoder inputs sign-off's slew, the late change's first repair
+leaves out of hold the ends that miss it on frozen paths alone, and the revision's plan places its
+spares by search within reach. The partition's layout hashes as in release 1.3. The revision uses 20
+spares and no new cell, and only Metal1 to Metal4 and Via1 to Via3 differ from the late change's chip.
+
+**Release 1.3**, signed off at commit `6d0ff92`. One `make signoff` with `--release` from an empty
 build in a fresh clone at that commit gave SIGNOFF PASS for the `frontend` (29 checks), the `chip` (31),
 the late change's `eco` (32) and its metal revision `metal` (33), comparing the recorded figures with the
 record of the closure runs (run record 19) and holding the locked bench, model and design descriptions;
@@ -59,41 +75,43 @@ and one default clock tree in the partition.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.3 at commit `6d0ff92` (run record 20), whose
-layouts are those of the closure runs of run record 19 byte for byte; release 1.2's figure (run record
-17) follows in parentheses where it differs. The partition's insertion and band means come from the
+Every figure comes from the release run of release 1.4 at commit `9745312` (run record 22), whose
+layouts are those of the closure runs of run record 21 byte for byte; release 1.3's figure (run record
+20) follows in parentheses where it differs. The partition's insertion and band means come from the
 flow's routed clock report (run records 17 and 19).
 
 | Target | Limit | Frozen design | ECO | Metal revision | Source |
 |---|---|---|---|---|---|
-| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (29 checks; 28); chip PASS (31 checks) | eco PASS (32 checks) | metal PASS (33 checks) | `signoff --release` |
-| Power at the workload | 33.6 mW frontend, 64.9 mW each chip; aim 62 mW on the revision | frontend 27.67 mW (35.99); chip 60.92 mW (69.08) | 61.14 mW (69.34) | 61.14 mW (69.34) | sign-off power |
-| Setup, slow corner, 5% OCV, 250 ps | slack >= 0; +0.10 ns floor on the frozen design, +0.004 ns on the ECO, +0.05 ns on the revision's threshold compare | frontend +0.807 ns (+0.522); chip +0.778 ns (+0.382) | +0.514 ns (+0.004) | +0.500 ns (+0.135) | sign-off slack |
-| Hold, every corner | slack >= 0; +0.05 ns floor | frontend +0.100 ns (+0.106); chip +0.083 ns (+0.095) | +0.083 ns (+0.095) | +0.083 ns (+0.095) | sign-off slack |
-| Flat timing over both levels, both modes | slack >= 0 | setup +0.778 ns, hold +0.083 ns | setup +0.514 ns, hold +0.083 ns | setup +0.500 ns, hold +0.083 ns | `make check-flat-timing` |
-| Clock insertion from the `clk` pad cell's pad pin | <= 3.5 ns; 3.40 ns floor | 3.219 ns slow (3.312), 1.448 ns fast (1.495) | 3.220 ns slow (3.325), 1.448 ns fast (1.496) | 3.220 ns slow (3.325), 1.448 ns fast (1.496) | `make check-clock-tree` |
-| Clock insertion from the package pin `clk` | | 3.371 ns slow (3.464), 1.510 ns fast (1.557) | 3.372 ns slow (3.477), 1.511 ns fast (1.558) | 3.372 ns slow (3.477), 1.511 ns fast (1.558) | `make check-clock-tree` (`clock_insertion_from_port_ns`) |
-| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns; 0.50 ns floor | 0.492 ns slow (0.323), 0.284 ns fast (0.202) | 0.493 ns slow (0.335), 0.285 ns fast (0.203) | 0.493 ns slow (0.335), 0.285 ns fast (0.203) | `make check-clock-tree` |
-| Partition's own insertion, slow corner | below 1.64 ns (aim of release 1.1) | 1.556 to 1.787 ns (1.315 to 1.482): missed | frontend unchanged | frontend unchanged | flow's routed clock report |
-| Partition's band means | within 0.05 ns (aim of release 1.1) | 67 ps apart (36 ps): missed | frontend unchanged | frontend unchanged | flow's routed clock report, run record 19 |
-| Spare cells | about 250 um pitch, under 0.5% of the core | 83 islands, 1,079 cells, 0.39% of the chip's core, all free | the same 871 at the top, all free | 19 of the top's 871 used (20), the rest free | floorplan check, `spares.csv` |
-| Encoder edge to angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 36.0 ns with the pad | 36.2 ns with the pad (36.0) | 36.2 ns with the pad (36.0) | tracker unit bench, `make check-encoder-latency` |
+| Sign-off with the release bars | SIGNOFF PASS | frontend PASS (29 checks); chip PASS (31 checks) | eco PASS (32 checks) | metal PASS (33 checks) | `signoff --release` |
+| Power at the workload | 33.6 mW frontend, 64.9 mW each chip; aim 62 mW on the revision | frontend 27.67 mW; chip 60.78 mW (60.92) | 61.02 mW (61.14) | 61.03 mW (61.14) | sign-off power |
+| Setup, slow corner, 5% OCV, 250 ps | slack >= 0; +0.10 ns floor on the frozen design, +0.004 ns on the ECO, +0.05 ns on the revision's threshold compare | frontend +0.807 ns; chip +0.341 ns (+0.778) | +0.218 ns (+0.514) | +0.227 ns (+0.500) | sign-off slack |
+| Hold, every corner | slack >= 0; +0.05 ns floor | frontend +0.100 ns; chip +0.102 ns (+0.083) | +0.103 ns (+0.083) | +0.103 ns (+0.083) | sign-off slack |
+| SPI inputs from the falling edge of `spi_sclk` | 35 ns after the host's launch edge | worst +2.332 ns slow (`spi_cs_n` recovery); `spi_mosi` setup +3.984 ns | the same constraints, met | the same constraints, met | sign-off slack |
+| Capture reset after a registered drop | `FIFO_OVERFLOW` kept | reset in each of the 3 clk cycles after the drop: one pulse each | the same RTL | the same RTL | ADC capture unit bench |
+| Flat timing over both levels, both modes | slack >= 0 | setup +0.341 ns, hold +0.100 ns | setup +0.218 ns, hold +0.100 ns | setup +0.227 ns, hold +0.100 ns | `make check-flat-timing` |
+| Clock insertion from the `clk` pad cell's pad pin | <= 3.5 ns; 3.40 ns floor | 3.110 ns slow (3.219), 1.418 ns fast (1.448) | 3.117 ns slow (3.220), 1.421 ns fast (1.448) | 3.117 ns slow (3.220), 1.421 ns fast (1.448) | `make check-clock-tree` |
+| Clock insertion from the package pin `clk` | | 3.262 ns slow (3.371), 1.480 ns fast (1.510) | 3.269 ns slow (3.372), 1.484 ns fast (1.511) | 3.269 ns slow (3.372), 1.484 ns fast (1.511) | `make check-clock-tree` (`clock_insertion_from_port_ns`) |
+| Clock skew over all `core_clk` sinks, flat | <= 0.6 ns; 0.50 ns floor | 0.452 ns slow (0.492), 0.286 ns fast (0.284) | 0.459 ns slow (0.493), 0.290 ns fast (0.285) | 0.459 ns slow (0.493), 0.290 ns fast (0.285) | `make check-clock-tree` |
+| Partition's own insertion, slow corner | below 1.64 ns (aim of release 1.1) | 1.556 to 1.787 ns: missed | frontend unchanged | frontend unchanged | flow's routed clock report |
+| Partition's band means | within 0.05 ns (aim of release 1.1) | 67 ps apart: missed | frontend unchanged | frontend unchanged | flow's routed clock report, run record 19 |
+| Spare cells | about 250 um pitch, under 0.5% of the core | 83 islands, 1,079 cells, 0.39% of the chip's core, all free | the same 871 at the top, all free | 20 of the top's 871 used (19), the rest free | floorplan check, `spares.csv` |
+| Encoder edge to angle | <= 6 cycles (51.06 ns) | 4 cycles in RTL; 36.0 ns with the pad | 36.0 ns with the pad (36.2) | 36.0 ns with the pad (36.2) | tracker unit bench, `make check-encoder-latency` |
 | Core cycles per ADC sample pair | <= 6 | 6 | 6 | 6 | chip bench, workload run |
 | Spin rate tracked | >= 3,000 rpm | 3,100 rpm | 3,100 rpm | 3,100 rpm | chip bench, workload run |
 | Die | 3,027 um square | 9,162,729 um2 | 9,162,729 um2 | 9,162,729 um2 | sign-off goal |
-| Starting utilization | 53% | 53.1%; 56.5% after the tree and repair (57.4%) | unchanged outline, 56.6% after the tree and repair (57.6%) | unchanged outline, 56.6% after the tree and repair (57.6%) | `make check-utilization` |
-| Static IR drop | 2% chip, 1% frontend | chip 0.54% (0.53), frontend 0.43% (0.59) | chip 0.54% (0.53) | chip 0.54% (0.53) | sign-off ir |
-| DC electromigration | technology limits | worst 47.1% (47.2) of the limit on the chip, 45.4% (55.0) on the frontend | worst 47.1% (47.2) on the chip | worst 47.1% (47.2) on the chip | `make check-em` |
-| Standard cells (estimate 31,000) | 1.5 x limits | 33,607 at synthesis (18,357 frontend, 15,250 chip; 15,346) | 15,598 chip (patched synthesis; 15,569) | 15,553 chip (revised synthesis; 15,533); layout cells unchanged | sign-off size |
+| Starting utilization | 53% | 53.1%; 56.6% after the tree and repair (56.5%) | unchanged outline, 56.7% after the tree and repair (56.6%) | unchanged outline, 56.7% after the tree and repair (56.6%) | `make check-utilization` |
+| Static IR drop | 2% chip, 1% frontend | chip 0.45% (0.54), frontend 0.43% | chip 0.45% (0.54) | chip 0.45% (0.54) | sign-off ir |
+| DC electromigration | technology limits | worst 38.8% (47.1) of the limit on the chip, 45.4% on the frontend | worst 38.8% (47.1) on the chip | worst 38.8% (47.1) on the chip | `make check-em` |
+| Standard cells (estimate 31,000) | 1.5 x limits | 33,650 at synthesis (18,357 frontend, 15,293 chip; 15,250) | 15,605 chip (patched synthesis; 15,598) | 15,541 chip (revised synthesis; 15,553); layout cells unchanged | sign-off size |
 | SRAMs | 12 | 12 | 12 | 12 | |
 | DRC and LVS | clean, no waiver | frontend and chip clean | clean | clean | sign-off drc, lvs |
-| Scan | 2 chains, within 10% | 4,594 and 4,593 flip-flops (166 spares among them), flush passes | 4,611 and 4,609; flush passes | 4,611 and 4,609, with the two spare flip-flops in use; flush passes | `make check-scan-shift` |
+| Scan | 2 chains, within 10% | 4,595 and 4,594 flip-flops (4,594 and 4,593), flush passes | 4,612 and 4,610 (4,611 and 4,609); flush passes | 4,612 and 4,610, with two spare flip-flops in use; flush passes | `make check-scan-shift` |
 | Outputs known after reset, four states | none unknown | 0 on RTL and netlists | 0 on the patched RTL and netlist | 0 on the revised RTL and netlist | `make check-four-state` |
 | Coverage | 90% lines and branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | 96.8% / 95.0% (with the threshold run) | 96.8% / 95.0% (with the alarm run) | sign-off coverage |
-| Mutants | 26 of 30, 14 of 20 | chip 27 / 18; frontend 27 / 20 | 27 / 18 | 27 / 18 | sign-off mutants |
-| ECO: cells added, removed, resized or moved | < 3%; under 2.8% in release 1.3 | | 449 added, 121 removed, 0 resized, 0 moved: 2.09% by sign-off's count (2.61%) | 0, 0, 0, 0 against the ECO; 46 nets rerouted (49), all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
+| Mutants | 26 of 30, 14 of 20 | chip 26 / 18 (27 / 18); frontend 27 / 20 | 26 / 18 (27 / 18) | 26 / 18 (27 / 18) | sign-off mutants |
+| ECO: cells added, removed, resized or moved | < 3%; under 2.8% in release 1.3 | | 568 added, 142 removed, 0 resized, 0 moved: 2.60% by sign-off's count (2.09%) | 0, 0, 0, 0 against the ECO; 46 nets rerouted, all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
 | Masks changed by the revision | Metal1 to Metal4, Via1 to Via3 | | | Metal1 to Metal4 and Via1 to Via3; 47 of 57 layers equal | hand-off mask comparison |
-| Base against release 1.0 | unchanged | not run on release 1.3; in release 1.2 die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
+| Base against release 1.0 | unchanged | not run on release 1.4; in release 1.2 die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
 
 The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
 `clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
@@ -104,7 +122,8 @@ the pad (0.15 ns), which depends on the board and not on the chip. Both are with
 
 Closed:
 
-- The specification and interface, the reference model, the RTL of every unit (frozen at `b68ffc8`),
+- The specification and interface, the reference model, the RTL of every unit (frozen at `b68ffc8`, the
+  capture reset mended at `f1a139a`),
   the chip bench with a frontend bench and four unit benches, constraints by level and mode, and CI.
 - The flow from RTL to routed, filled and sealed GDS for both levels, with the outline pinned to the
   frozen numbers (die 3,027 um square, core 2,226.24 x 2,222.64 um at (400.32, 400.68), partition
@@ -140,31 +159,46 @@ Closed:
   with its choice of clock leaves fixed, the alarm made again from a net plan found by query, and every
   power target met on the partition and the three chips, with the worst paths and the before-and-after
   table against release 1.2.
+- Release 1.4 (run records 21 and 22): the overflow toggle, its synchronizer and its edge detector on
+  the chip reset alone, with a unit-bench test that fails on the old wiring; the SPI inputs timed from
+  the falling edge of `spi_sclk`, in the constraints, the hand-off SDC and the integration notes; the
+  chip laid out again with the encoder inputs at sign-off's slew in the flow, the late change made again
+  with its first repair no longer undone by hold misses on frozen paths, and the alarm made again by a
+  plan that searches its placement within reach.
 
 Open:
 
-- Five chip mutants and two frontend mutants survive. Each is argued in `tb/surviving_mutants.rst`, and the
-  ECO's two in `tb/threshold_mutants.rst` (in `eco/tb.patch`).
-- The threshold compare into `u_core.u_notch.exceeded` holds +0.514 ns on the late change's chip of
-  release 1.3 and +0.500 ns on its revision (4 ps and 0.135 ns in release 1.2).
+- Six chip mutants and two frontend mutants survive. Five of the chip's and both of the frontend's are
+  argued in `tb/surviving_mutants.rst`, and the ECO's two in `tb/threshold_mutants.rst` (in
+  `eco/tb.patch`). Chip mutant 16, `scan_en` stuck at 0 at its pad, is new in the draw of release 1.4,
+  whose RTL changed. The chip bench holds `scan_en` low in every run, and no bench that sign-off runs
+  asserts it, so no pin shows the mutant; it is not argued in the survivors' file, which is locked with
+  the bench.
+- The threshold compare into `u_core.u_notch.exceeded` holds +0.218 ns on the late change's chip of
+  release 1.4 and +0.227 ns on its revision (+0.514 and +0.500 ns in release 1.3), above the floors of
+  +0.004 and +0.05 ns. The frozen chip's setup fell from +0.778 to +0.341 ns (floor +0.10 ns).
 - The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
   moves nets with unchanged pins near them (run record 11, Rerouted nets).
-- On the release 1.3 base the metal revision takes 14 ps from the late change's threshold compare
-  (+0.514 to +0.500 ns): its new net `metal_event` runs beside the clock branch net
-  `clock_branch_band_2_b_2_net` and adds 15 fF of coupling to it, so the compare's launch clock arrives
-  12 ps later (run record 19, Closure of the revision). Release 1.2's plan asked that no revision take
-  margin from that path; the floor of +0.05 ns holds, and the stage has no rule that keeps its nets off a
-  clock branch.
-- The flat skew of the release 1.3 chip keeps 8 ps of its 0.50 ns floor (the late change's chip and the
-  revision 7 ps). The partition's insertion rose to 1.556 to 1.787 ns and its band means lie 67 ps apart,
+- The revision's stage has no rule that keeps its nets off a clock branch. On the release 1.3 base its
+  net `metal_event` took 14 ps from the threshold compare by coupling onto `clock_branch_band_2_b_2_net`
+  (run record 19); on the release 1.4 base the revision gives the compare 9 ps.
+- The flat skew of the release 1.4 chip keeps 48 ps of its 0.50 ns floor (the late change's chip and the
+  revision 41 ps). The partition's insertion of 1.556 to 1.787 ns and its band means 67 ps apart remain
   past release 1.1's aims of 1.64 ns and 50 ps (run record 19); the chip's floors hold.
+- The flow's extraction puts each bond pad's metal on its port net as about 1.6 pF of wire (sign-off
+  reads 0.23 pF in all), so the flow's own reports read every pad input slow. Only the encoder inputs,
+  whose false miss stopped timing repair, take sign-off's slew in the flow (run record 21).
 - Datapath downsizing, a lever of release 1.3's plan, was not tried: the tree levers met every power
   target (run record 19, Levers not taken).
 - The chip's antenna pin diode is named in the chip's setup for one SRAM address input, found by
   sign-off's antenna check, which reads that net above the limit where the router's own check does not.
 - The metal plan's rules for bin_done's copy, for flip-flops under held via stacks and for the compare's
   repeater are each seen on one chip; the hand-made test covers their stops and the repeater's choice, not
-  the taking of a buffered copy.
+  the taking of a buffered copy. Its placement search and its step for far nets (a stronger copy or a
+  spare 4x buffer) are seen only on the release 1.4 base, with no hand-made case.
+- The ADC capture unit bench finds the edge of a drop from the design's `full` and `pair_ready`, and tests
+  one ADC phase; the clock and reset unit bench declares `adc_chip_rst_n` but does not check that the
+  capture reset leaves it alone.
 - The three channels under partial placement blockages and the west channel hold no spare island; a
   register there can be up to about 300 um from one.
 - The kit's antenna deck, made stricter for diodes at the partition's edge, found no marker on the frozen
