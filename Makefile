@@ -33,7 +33,8 @@ help:
 	@echo "make handoff     GDS, LEF, Liberty, netlist, SPEF, SDC and pad list of the frozen levels and"
 	@echo "                 of the late change's chip in build/handoff (after make signoff)"
 	@echo "make own-checks  the project's own sign-off scripts (flat timing, clock tree, utilization,"
-	@echo "                 scan shift, four-state run, encoder latency, electromigration)"
+	@echo "                 scan shift, four-state run, encoder latency, electromigration, wide-line"
+	@echo "                 spacing on TopMetal2)"
 
 # sign-off of the sources: design description, bench and mutants
 lock:

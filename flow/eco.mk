@@ -104,6 +104,7 @@ eco-scan: $(ECO_CHIP)/final.odb
 eco-own-checks: $(ECO_CHIP)/final.odb
 	@$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/eco/checks \
 	  CHECK_DEF_chip=$(ECO_CHIP)/final/ecd_chip.def SIGNOFF_OUT_chip=$(BUILD_DIR)/signoff/eco \
+	  CHECK_GDS_chip=$(ECO_CHIP)/final/ecd_chip.gds \
 	  CHECK_SCAN_REPORTS="$(BUILD_DIR)/frontend/scan_chains.rpt $(ECO_CHIP)/scan_chains.rpt" \
 	  RTL_FILES="$(ECO_SOURCES)" \
 	  FOUR_STATE_NETLISTS="$(BUILD_DIR)/frontend/synth/netlist.v $(ECO_PATCHED)"

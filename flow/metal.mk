@@ -123,6 +123,7 @@ $(METAL_CHIP)/final/ecd_chip.gds: $(METAL_CHIP)/final/ecd_chip.fill.gds
 metal-own-checks: $(METAL_CHIP)/final.odb
 	@$(MAKE) --no-print-directory own-checks CHECKS_DIR=$(BUILD_DIR)/metal/checks \
 	  CHECK_DEF_chip=$(METAL_CHIP)/final/ecd_chip.def SIGNOFF_OUT_chip=$(BUILD_DIR)/signoff/metal \
+	  CHECK_GDS_chip=$(METAL_CHIP)/final/ecd_chip.gds \
 	  CHECK_SCAN_REPORTS="$(BUILD_DIR)/frontend/scan_chains.rpt $(ECO_CHIP)/scan_chains.rpt" \
 	  RTL_FILES="$(METAL_SOURCES)" \
 	  FOUR_STATE_NETLISTS="$(BUILD_DIR)/frontend/synth/netlist.v $(METAL_NETLIST)"

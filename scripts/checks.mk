@@ -15,6 +15,8 @@ CHECK_DEF_chip ?= $(firstword $(wildcard $(addprefix $(BUILD_DIR)/chip/,final/ec
 CHECK_START_DEF_frontend ?= $(BUILD_DIR)/frontend/floorplan.def
 CHECK_START_DEF_chip ?= $(BUILD_DIR)/chip/floorplan.def
 CHECK_PARTITION_LEF ?= $(BUILD_DIR)/frontend/abstract/ecd_frontend.lef
+# the chip's GDS with fill and seal ring, the partition's cells inside it
+CHECK_GDS_chip ?= $(BUILD_DIR)/chip/final/ecd_chip.gds
 
 # netlists and parasitics: the sign-off run's once it has extracted the layout, else an estimate from the DEF
 SIGNOFF_OUT_frontend ?= $(BUILD_DIR)/signoff/frontend
@@ -56,14 +58,15 @@ CHECK_FLAT_INPUTS = $(CHECK_NETLIST_chip) $(CHECK_NETLIST_frontend) $(CHECK_SPEF
 # one flat session: top and partition netlists, each level's parasitics, one mode and corner
 check_flat_session = CHECK_LIBS="$(CHECK_LIBS_$(2))" CHECK_NETLISTS="$(CHECK_NETLIST_chip) $(CHECK_NETLIST_frontend)" CHECK_TOP=ecd_chip CHECK_PARTITION=u_core.u_frontend CHECK_SPEF_TOP=$(CHECK_SPEF_chip_$(2)) CHECK_SPEF_PARTITION=$(CHECK_SPEF_frontend_$(2)) CHECK_SDC=constraints/chip_$(1).sdc CHECK_MODE=$(1) CHECK_CORNER=$(2)
 
-.PHONY: own-checks check-flat-timing check-clock-tree check-utilization check-scan-shift check-encoder-latency check-em test-em
+.PHONY: own-checks check-flat-timing check-clock-tree check-utilization check-scan-shift check-encoder-latency check-em test-em \
+  check-wide-metal-spacing test-wide-metal-spacing
 OWN_CHECKS = check-flat-timing check-clock-tree check-utilization check-scan-shift check-encoder-latency check-em \
-  $(OWN_CHECKS_TOOLS)
+  check-wide-metal-spacing $(OWN_CHECKS_TOOLS)
 
 # Every check runs even after a failure, and the figures are printed together
 # at the end. The layouts, netlists and parasitics that the checks read are
 # listed with their hashes, so that the hand-off can tell which layout they judged.
-CHECK_READ = $(CHECK_DEF_chip) $(CHECK_DEF_frontend) $(CHECK_START_DEF_chip) $(CHECK_START_DEF_frontend) $(CHECK_FLAT_INPUTS)
+CHECK_READ = $(CHECK_DEF_chip) $(CHECK_GDS_chip) $(CHECK_DEF_frontend) $(CHECK_START_DEF_chip) $(CHECK_START_DEF_frontend) $(CHECK_FLAT_INPUTS)
 own-checks:
 	@mkdir -p $(CHECKS_DIR)
 	@rm -f $(CHECKS_DIR)/summary.txt
@@ -176,3 +179,34 @@ test-em:
 	  || { cat $(CHECKS_DIR)/test-em-over.log; echo "test-em: the case over the limit passed"; exit 1; }
 	@grep -q '^FAIL VDD Metal1' $(CHECKS_DIR)/test-em-over.log || { cat $(CHECKS_DIR)/test-em-over.log; exit 1; }
 	@echo "test-em: passed"
+
+# the kit's recommended rule TM2.bR on the chip's GDS: 5 um beside a TopMetal2 line wider than 5 um over
+# a parallel run of more than 50 um. Sign-off's deck does not judge it, and the kit's own deck, run with
+# its recommended rules, reports no marker where two wide lines face each other (two 10 um lines 3 um
+# apart over 2,266 um gave none), so the rule is measured here.
+check-wide-metal-spacing:
+	@test -f $(CHECK_GDS_chip) || { echo "no GDS $(CHECK_GDS_chip)"; exit 1; }
+	@$(PYTHON) scripts/wide_metal_spacing.py $(CHECK_GDS_chip) --top ecd_chip --layer 134/0 \
+	  --width 5.0 --space 5.0 --run 50.0 --rule TM2.bR --figure tm2_br_markers
+
+# the check on hand-made layouts: each case's exit status and marker count
+WIDE_METAL_TEST := $(CHECKS_DIR)/test-wide-metal-spacing
+WIDE_METAL_CASES := rings:1:1 wide_thin:1:1 in_cell:1:1 spaced:0:0 thin:0:0 short:0:0 empty:2:
+test-wide-metal-spacing:
+	@rm -rf $(WIDE_METAL_TEST) && mkdir -p $(WIDE_METAL_TEST)
+	@$(PYTHON) tests/cases/wide_metal_spacing/make_cases.py \
+	  $(foreach case,$(WIDE_METAL_CASES),$(word 1,$(subst :, ,$(case))) $(WIDE_METAL_TEST)/$(word 1,$(subst :, ,$(case))).gds)
+	@status=0; \
+	for case in $(WIDE_METAL_CASES); do \
+	  name=$${case%%:*}; rest=$${case#*:}; want_status=$${rest%%:*}; want_markers=$${rest#*:}; \
+	  $(PYTHON) scripts/wide_metal_spacing.py $(WIDE_METAL_TEST)/$$name.gds --top case > $(WIDE_METAL_TEST)/$$name.log 2>&1; \
+	  got_status=$$?; got_markers=$$(sed -n 's/^FIGURE tm2_br_markers //p' $(WIDE_METAL_TEST)/$$name.log); \
+	  if [ "$$got_status" = "$$want_status" ] && [ "$$got_markers" = "$$want_markers" ]; then \
+	    echo "$$name: exit $$got_status, $${got_markers:-no} markers, as expected"; \
+	  else \
+	    cat $(WIDE_METAL_TEST)/$$name.log; \
+	    echo "test-wide-metal-spacing: $$name gave exit $$got_status and '$$got_markers' markers, not $$want_status and '$$want_markers'"; \
+	    status=1; \
+	  fi; \
+	done; \
+	exit $$status

@@ -29,6 +29,7 @@ steps=(
   "test-spare-list"
   "test-base-compare"
   "test-power-breakdown"
+  "test-wide-metal-spacing"
 )
 
 passed=0
