@@ -13,8 +13,8 @@ METAL_THREADS ?= 4
 
 # The hash of the late change's DEF of the release that the revision is made on, with that release's
 # name for the messages. A revision on another release renews both.
-METAL_BASE_RELEASE := 1.4
-METAL_BASE_SHA256 := cba7e62cdfae6870ed2c2c219299b9e4f7fde844d1016d76dc750b60758502a8
+METAL_BASE_RELEASE := 1.5
+METAL_BASE_SHA256 := 577f71335b4b9b6369d7d41f6a828ab810becbd50ccb12d838e4b9611b6821b2
 METAL_LEFS := $(PLATFORM_DIR)/lef/sg13g2_tech.lef $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
 METAL_SCRIPTS := scripts/metal_route.py scripts/spare_list.py $(FLOW_DIR)/chip/metal.tcl $(FLOW_DIR)/chip/metal_final.tcl \
   $(FLOW_DIR)/chip/setup.tcl

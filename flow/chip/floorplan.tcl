@@ -393,9 +393,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: ring fed from the supply pads, rails under a TopMetal1 and TopMetal2
 # mesh; Metal5 straps stay over the SRAMs, because between the cut rows of the
-# bands pdngen finds rails that no core Metal5 strap reaches (PDN-0179)
+# bands pdngen finds rails that no core Metal5 strap reaches (PDN-0179).
+# The ring's lines are 10 um wide and run the core's length side by side. On
+# TopMetal2 (the south and north sides) the kit's recommended rule TM2.bR sets
+# their gap: 5 um beside a line wider than 5 um over a run of more than 50 um.
+# TopMetal1 (the west and east sides) has no such rule and has 3 um: a wider gap
+# there would move the rails' via stacks at the ring, which the placer and the
+# router see on Metal1 to Metal5.
 define_pdn_grid -name core -voltage_domains CORE
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 3.0 -core_offsets 6.0 \
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings {3.0 5.0} -core_offsets 6.0 \
   -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 5.0 -pitch 60.0 -offset 20.0 -extend_to_core_ring
