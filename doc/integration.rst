@@ -69,7 +69,9 @@ Supplies
      - ``sg13g2_IOPadIOVss``
 
 The core grid is a ring fed from the supply pads, and the pad ring carries both domains, so every supply
-pad must be bonded. Signal pads switch at the I/O supply. The sign-off times three corners:
+pad must be bonded. The ring's two 10 um lines stand 5 um apart on TopMetal2 (its south and north sides,
+as the kit's recommended rule TM2.bR asks beside lines wider than 5 um) and 3 um apart on TopMetal1 (its
+west and east sides). Signal pads switch at the I/O supply. The sign-off times three corners:
 
 .. list-table::
    :header-rows: 1
@@ -300,9 +302,9 @@ made of 20 spare cells in five islands, rewired in Metal1 to Metal4 and Via1 to 
 hold the two bits, and gates of the register file's three islands form the clear, the enable load, the read
 legs and the interrupt term, with a spare 4x buffer repeating the existing interrupt term to its new
 gate. Two islands in the notch form the event from ``bin_done`` and ``exceeded`` and drive it to the
-register file through their 4x buffers. On the release 1.4 chip the threshold compare's gate sits beside
-``exceeded``, so no buffer is added there, and the path holds +0.227 ns at the slow corner (run record
-21). The masks that differ from the late change's chip are listed in the hand-off's
+register file through their 4x buffers. On the chip of releases 1.4 and 1.5 the threshold compare's gate sits
+beside ``exceeded``, so no buffer is added there, and the path holds +0.227 ns at the slow corner (run
+records 21 and 23). The masks that differ from the late change's chip are listed in the hand-off's
 ``metal/chip/masks.csv``, found by comparing the two GDS files layer by layer.
 
 Firmware tells the revision apart by writing ``IRQ_ENABLE`` with bit 7 set and reading it back: only the
@@ -368,8 +370,8 @@ is the design):
      - the worst setup and hold paths of each mode at the corners that limit them, from the same run
    * - ``reports/own_checks/``
      - the project's own checks that read the same layout: ``summary.txt`` (each check's result and figures),
-       flat timing, clock insertion and skew, utilization, scan flush, four-state run, encoder latency and
-       electromigration logs
+       flat timing, clock insertion and skew, utilization, scan flush, four-state run, encoder latency,
+       electromigration and TopMetal2 spacing beside wide lines (the kit's recommended rule TM2.bR) logs
    * - ``reports/sdc_MODE_arrivals.txt``
      - the clock's mean arrival at the registers at each corner and the register that the port budgets
        count from (frontend), or a note that no budget counts from a register (chip)

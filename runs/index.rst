@@ -508,3 +508,39 @@ before detailed routing they rest on estimated parasitics and the SRAMs' Liberty
      - n/a: only the 46 changed nets routed
      - 0
      - 488,502
+   * - 23
+     - frontend
+     - release 1.5 sign-off in a clean clone at ``d7cfffb``, SIGNOFF PASS
+     - +0.807
+     - 0
+     - +0.100
+     - none over free tracks
+     - 0
+     - 515,155
+   * - 23
+     - chip
+     - release 1.5 sign-off in a clean clone at ``d7cfffb``, ring 5 um apart on TopMetal2, SIGNOFF PASS
+     - +0.341
+     - 0
+     - +0.102
+     - none over free tracks
+     - 0
+     - 482,171
+   * - 23
+     - eco
+     - release 1.5 sign-off in a clean clone at ``d7cfffb``, SIGNOFF PASS
+     - +0.218
+     - 0
+     - +0.103
+     - none over free tracks
+     - 0
+     - 488,502
+   * - 23
+     - metal
+     - release 1.5 sign-off in a clean clone at ``d7cfffb``, SIGNOFF PASS
+     - +0.227
+     - 0
+     - +0.103
+     - n/a: only the 46 changed nets routed
+     - 0
+     - 488,502

@@ -17,15 +17,29 @@ release 1.1 added, by implementation alone: the partition's clock gates are merg
 band and its tree is built from smaller buffers, and the top balances its regions short of the latest.
 Release 1.4 mends the ADC capture reset, which could clear a dropped pair's `FIFO_OVERFLOW` while it
 crossed into the core, and times the SPI inputs from the falling edge of `spi_sclk`, on which a mode-0 host launches them.
-The chip, the late change and the revision were laid out again for it.
+The chip, the late change and the revision were laid out again for it. Release 1.5 sets the gap between
+the supply ring's two TopMetal2 lines to the 5 um that the kit's recommended rule TM2.bR asks beside a
+line wider than 5 um; its cells, clock tree and routes are those of release 1.4, and only TopMetal1,
+TopVia2 and TopMetal2 differ.
 
 <img src="doc/images/metal_layout.png" width="400" alt="routed layout of the metal revision of the chip">
 
-The picture is the routed chip of the metal revision of release 1.4 (`make metal-picture`,
-`build/metal/chip/final.png`), from the release run of run record 22 at commit `9745312`. At this scale it
+The picture is the routed chip of the metal revision of release 1.5 (`make metal-picture`,
+`build/metal/chip/final.png`), from the release run of run record 23 at commit `d7cfffb`. At this scale it
 looks as the late change's chip does.
 
-**Release 1.4, signed off**, at commit `9745312`. One `make signoff` with `--release` in a fresh clone
+**Release 1.5, signed off**, at commit `d7cfffb`. One `make signoff` with `--release` from an empty
+build in a fresh clone at that commit gave SIGNOFF PASS for the `frontend` (29 checks), the `chip` (31),
+the late change's `eco` (32) and its metal revision `metal` (33), comparing the recorded figures with the
+record of release 1.4's closure runs (run record 21), which they equal; every own check passed on the
+three chips, the new check of TM2.bR among them, and `make handoff` wrote and checked all four folders,
+the revision's mask comparison included (run record 23). The core ring's lines are 10 um wide; on
+TopMetal2, its south and north sides, they stand 5 um apart, and on TopMetal1, its west and east sides,
+3 um, since TopMetal1 has no such rule and a wider gap there would move the rails' via stacks under the
+ring. Each chip's DEF equals release 1.4's outside its supply nets, and its GDS differs from release
+1.4's in TopMetal1, TopVia2 and TopMetal2 alone. The partition's layout hashes as in release 1.3.
+
+**Release 1.4**, signed off at commit `9745312`. One `make signoff` with `--release` in a fresh clone
 at that commit gave SIGNOFF PASS for the `frontend` (29 checks), the `chip` (31), the late change's
 `eco` (32) and its metal revision `metal` (33), comparing the recorded figures with the record of the
 closure runs (run record 21) and holding the locked bench, model and design descriptions; every own
@@ -75,9 +89,10 @@ and one default clock tree in the partition.
 
 ## Targets and results
 
-Every figure comes from the release run of release 1.4 at commit `9745312` (run record 22), whose
-layouts are those of the closure runs of run record 21 byte for byte; release 1.3's figure (run record
-20) follows in parentheses where it differs. The partition's insertion and band means come from the
+Every figure comes from the release run of release 1.5 at commit `d7cfffb` (run record 23). Its
+layouts' cells and routes are those of the closure runs of release 1.4 (run record 21), and every figure
+equals release 1.4's (run record 22) but the TopMetal2 spacing; release 1.3's figure (run record 20)
+follows in parentheses where it differs. The partition's insertion and band means come from the
 flow's routed clock report (run records 17 and 19).
 
 | Target | Limit | Frozen design | ECO | Metal revision | Source |
@@ -105,13 +120,14 @@ flow's routed clock report (run records 17 and 19).
 | Standard cells (estimate 31,000) | 1.5 x limits | 33,650 at synthesis (18,357 frontend, 15,293 chip; 15,250) | 15,605 chip (patched synthesis; 15,598) | 15,541 chip (revised synthesis; 15,553); layout cells unchanged | sign-off size |
 | SRAMs | 12 | 12 | 12 | 12 | |
 | DRC and LVS | clean, no waiver | frontend and chip clean | clean | clean | sign-off drc, lvs |
+| TopMetal2 beside a line wider than 5 um over more than 50 um (the kit's recommended TM2.bR) | 5 um | chip: 0 markers (release 1.4: 2) | 0 markers (release 1.4: 2) | 0 markers (release 1.4: 2) | `make check-wide-metal-spacing` |
 | Scan | 2 chains, within 10% | 4,595 and 4,594 flip-flops (4,594 and 4,593), flush passes | 4,612 and 4,610 (4,611 and 4,609); flush passes | 4,612 and 4,610, with two spare flip-flops in use; flush passes | `make check-scan-shift` |
 | Outputs known after reset, four states | none unknown | 0 on RTL and netlists | 0 on the patched RTL and netlist | 0 on the revised RTL and netlist | `make check-four-state` |
 | Coverage | 90% lines and branches | chip 96.7% / 94.9%; frontend 99.2% / 99.5% | 96.8% / 95.0% (with the threshold run) | 96.8% / 95.0% (with the alarm run) | sign-off coverage |
 | Mutants | 26 of 30, 14 of 20 | chip 26 / 18 (27 / 18); frontend 27 / 20 | 26 / 18 (27 / 18) | 26 / 18 (27 / 18) | sign-off mutants |
 | ECO: cells added, removed, resized or moved | < 3%; under 2.8% in release 1.3 | | 568 added, 142 removed, 0 resized, 0 moved: 2.60% by sign-off's count (2.09%) | 0, 0, 0, 0 against the ECO; 46 nets rerouted, all of them nets whose pins changed | sign-off frozen and goals; ECO stage count |
 | Masks changed by the revision | Metal1 to Metal4, Via1 to Via3 | | | Metal1 to Metal4 and Via1 to Via3; 47 of 57 layers equal | hand-off mask comparison |
-| Base against release 1.0 | unchanged | not run on release 1.4; in release 1.2 die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
+| Base against release 1.0 | unchanged | not run on releases 1.4 and 1.5; in release 1.2 die, 562 fixed components and all pins of both levels the same | the same | not run on the revision; sign-off's frozen check found its outline, cells, ports and pins those of the ECO's chip | `make base-compare` |
 
 The 3.5 ns insertion limit of the requirements counts from the pad, so it is held to the figure from the
 `clk` pad cell's pad pin, which includes the pad cell's own delay (0.16 ns at the slow corner). The figure
@@ -165,24 +181,29 @@ Closed:
   chip laid out again with the encoder inputs at sign-off's slew in the flow, the late change made again
   with its first repair no longer undone by hold misses on frozen paths, and the alarm made again by a
   plan that searches its placement within reach.
+- Release 1.5 (run record 23): the supply ring's TopMetal2 lines 5 um apart, so that TM2.bR holds on the
+  chip, the late change's chip and the revision (two markers on each in release 1.4, known as
+  `chip:drc:rule/TM2.bR` and `metal:drc:rule/TM2.bR`, at (1513.44, 383.18) and (1513.44, 2640.82)), and
+  an own check of that rule on the GDS of the three chips, seen failing with those markers on release
+  1.4's GDS and on hand-made layouts in CI. No rule reported against release 1.4 remains a known issue.
 
 Open:
 
 - Six chip mutants and two frontend mutants survive. Five of the chip's and both of the frontend's are
   argued in `tb/surviving_mutants.rst`, and the ECO's two in `tb/threshold_mutants.rst` (in
   `eco/tb.patch`). Chip mutant 16, `scan_en` stuck at 0 at its pad, is new in the draw of release 1.4,
-  whose RTL changed. The chip bench holds `scan_en` low in every run, and no bench that sign-off runs
+  whose RTL changed, and survives in release 1.5. The chip bench holds `scan_en` low in every run, and no bench that sign-off runs
   asserts it, so no pin shows the mutant; it is not argued in the survivors' file, which is locked with
   the bench.
 - The threshold compare into `u_core.u_notch.exceeded` holds +0.218 ns on the late change's chip of
-  release 1.4 and +0.227 ns on its revision (+0.514 and +0.500 ns in release 1.3), above the floors of
+  releases 1.4 and 1.5 and +0.227 ns on its revision (+0.514 and +0.500 ns in release 1.3), above the floors of
   +0.004 and +0.05 ns. The frozen chip's setup fell from +0.778 to +0.341 ns (floor +0.10 ns).
 - The ECO is not metal-only: it adds and removes base cells, as in release 1.0, and the detailed router
   moves nets with unchanged pins near them (run record 11, Rerouted nets).
 - The revision's stage has no rule that keeps its nets off a clock branch. On the release 1.3 base its
   net `metal_event` took 14 ps from the threshold compare by coupling onto `clock_branch_band_2_b_2_net`
-  (run record 19); on the release 1.4 base the revision gives the compare 9 ps.
-- The flat skew of the release 1.4 chip keeps 48 ps of its 0.50 ns floor (the late change's chip and the
+  (run record 19); on the release 1.4 and 1.5 base the revision gives the compare 9 ps.
+- The flat skew of the release 1.4 and 1.5 chip keeps 48 ps of its 0.50 ns floor (the late change's chip and the
   revision 41 ps). The partition's insertion of 1.556 to 1.787 ns and its band means 67 ps apart remain
   past release 1.1's aims of 1.64 ns and 50 ps (run record 19); the chip's floors hold.
 - The flow's extraction puts each bond pad's metal on its port net as about 1.6 pF of wire (sign-off
@@ -195,12 +216,16 @@ Open:
 - The metal plan's rules for bin_done's copy, for flip-flops under held via stacks and for the compare's
   repeater are each seen on one chip; the hand-made test covers their stops and the repeater's choice, not
   the taking of a buffered copy. Its placement search and its step for far nets (a stronger copy or a
-  spare 4x buffer) are seen only on the release 1.4 base, with no hand-made case.
+  spare 4x buffer) are seen only on the release 1.4 and 1.5 base, with no hand-made case.
 - The ADC capture unit bench finds the edge of a drop from the design's `full` and `pair_ready`, and tests
   one ADC phase; the clock and reset unit bench declares `adc_chip_rst_n` but does not check that the
   capture reset leaves it alone.
 - The three channels under partial placement blockages and the west channel hold no spare island; a
   register there can be up to about 300 um from one.
+- Of the kit's recommended rules, the project judges TM2.bR alone, by its own check. Sign-off's deck does
+  not judge TM2.bR and notes, without counting, the Pad.fR markers of the kit's bond pads; the kit's own
+  deck, run with its recommended rules, reports no TM2.bR marker between two wide lines. The kit's full deck with its recommended rules
+  was not run on release 1.5; its TopMetal and pad tables were, as probes (run record 23).
 - The kit's antenna deck, made stricter for diodes at the partition's edge, found no marker on the frozen
   chip's GDS (run record 15) nor on the late change's and the revision's (run record 17), but it ran as a
   probe, not as a check shown failing on a bad input.
@@ -209,18 +234,18 @@ Open:
 
 | Command | What it does |
 |---|---|
-| `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels and its lock, design, bench and coverage checks of the late change and of the metal revision, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels, the revision's workload comparison, and the failing-case tests of the floorplan check, the ECO's net comparison, the revision's stage, change list, mask comparison and workload comparison, the spare list and the base comparison |
+| `make ci` | what CI runs (through `.ci/run`): sign-off's lock, design, bench, coverage and mutant checks of both levels and its lock, design, bench and coverage checks of the late change and of the metal revision, the unit benches in both simulators, synthesis, placement with the flow's own checks, equivalence of the netlists with the RTL, sign-off's early checks of both placed levels, the revision's workload comparison, and the failing-case tests of the floorplan check, the ECO's net comparison, the revision's stage, change list, mask comparison and workload comparison, the spare list, the base comparison, the power breakdown and the TopMetal2 spacing check |
 | `make flow` | both levels from RTL to GDS, with pictures and the floorplan checks (spare cells included) |
 | `make signoff` | everything from a clean checkout to GDS, the late change's ECO and the metal revision included, then the whole sign-off of the frontend, the chip, the ECO and the revision, and the project's own checks on the three chips; `SIGNOFF_OPTIONS=--release` applies the release bars |
 | `make eco-own-checks` | the project's own checks on the ECO's layout |
-| `make metal-layout metal-gds metal-picture` | the metal revision on the late change's routed layout, once the late change's DEF hashes as the base's (release 1.3): net plan found by query, rewired spares, the changed nets routed on Metal1 to Metal4, fill on those layers, GDS and picture |
+| `make metal-layout metal-gds metal-picture` | the metal revision on the late change's routed layout, once the late change's DEF hashes as the base's (release 1.5): net plan found by query, rewired spares, the changed nets routed on Metal1 to Metal4, fill on those layers, GDS and picture |
 | `make metal-function`, `metal-equiv`, `metal-own-checks`, `metal-workload-compare` | the revision's sign-off function checks, the proof of its routed netlist against the revised RTL, the own checks on its layout, and its workload against the late change's RTL by the digest of the output pins |
 | `make handoff` | after `make signoff`: GDS, LEF, Liberty, netlist, SPEF, SDC, reports and pad list of the frozen levels, of the late change's chip and of its metal revision in `build/handoff/`, with each SDC read alone and compared with sign-off, the pad list with the integration notes, the spare lists, the revision's change list, and its masks compared with the late change's GDS |
-| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets`, `test-check-floorplan`, `test-spare-list`, `test-base-compare`, `test-metal-route`, `test-metal-plan`, `test-power-breakdown`, `test-metal-changes`, `test-mask-compare`, `test-metal-workload-compare` | the hand-off's, the ECO's, the floorplan check's, the base comparison's and the metal revision's own checks on bad inputs, each of which must fail |
+| `make test-handoff-reports`, `test-handoff-sdc`, `test-pad-list`, `test-eco-nets`, `test-check-floorplan`, `test-spare-list`, `test-base-compare`, `test-metal-route`, `test-metal-plan`, `test-power-breakdown`, `test-metal-changes`, `test-mask-compare`, `test-metal-workload-compare`, `test-wide-metal-spacing` | the hand-off's, the ECO's, the floorplan check's, the base comparison's, the metal revision's and the TopMetal2 spacing check's own checks on bad inputs, each of which must fail |
 | `make power-breakdown` | sign-off's workload power of each configuration split by group (clock tree by region above and below the gates, gates, registers, spares, repair buffers, logic, pads, the partition) into `build/power/` |
 | `make power-estimate POWER_LEVEL=L POWER_STAGE=S` | the flow's power estimate of a stage's database with a sign-off run's workload activity |
 | `make base-compare BASE_BUILD=DIR` | die, fixed components and pins of each final layout against those of an older release's build in DIR |
-| `make own-checks` | the project's own checks: flat timing, clock tree, utilization, scan flush, four-state run, encoder latency, electromigration |
+| `make own-checks` | the project's own checks: flat timing, clock tree, utilization, scan flush, four-state run, encoder latency, electromigration, and TopMetal2 spacing beside wide lines (the kit's recommended TM2.bR, which sign-off's deck does not judge) on the chip's GDS |
 
 The test command is `make ci`. `build/` may be a link to a cache folder; every result in it is rebuilt
 from committed files.
